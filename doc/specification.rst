@@ -1,0 +1,539 @@
+=========================
+Sorrel-SRSC specification
+=========================
+
+Sorrel-SRSC compresses the sounding-reference channel estimate of one user port at a time.
+A matrix of 32 antenna ports by 64 frequency points comes in on the west edge.
+We turn it into 64 beams with a spatial DFT, store it in a corner turn, transform every beam into 64 delay taps, and send the strongest taps of the first 32 delays out on the east edge, together with the matrix's total power.
+The block is one flat ASAP7 hard macro at 1.0625 GHz (941 ps) with about 52,000 standard cells and eight 256x128 SRAM macros.
+The SoC has two instances, each serving half of the radio's cells ahead of beam-weight computation.
+
+The structure follows two papers on integer transforms for video coding.
+The row-column split through a transpose register in "Design of an adaptive transform module for H.264/AVC High Profile video coding" (section 2) becomes our spatial pass, corner turn and delay pass.
+The two RAMs that take turns in "Implementation of AVS inverse quantization and inverse transform on FPGA" (section 3.1) become the two SRAM sets, and its add-then-shift rounding between the passes (section 2.2) is how our transforms round.
+
+What is seen at the ports (beat formats, stream timing, and the outcome wherever two events meet) is specified in the Sorrel-SRSC interface description.
+This document covers the function inside the block, its arithmetic, and the physical plan.
+
+Data flow
+=========
+
+A matrix arrives frequency by frequency, 16 beats per frequency point, two antenna samples per beat.
+Every stage after the input framer moves four samples per cycle, so every stage spends 1,024 cycles on a matrix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 50 16
+
+   * - Unit
+     - Module
+     - Work
+     - Rate
+   * - Input framer
+     - ``srsc_in_framer``
+     - Registers the stream, counts beats, decodes settings beats, checks framing, takes the settings snapshot of each matrix
+     - 1 beat per cycle
+   * - Spatial DFT
+     - ``srsc_spatial_dft``
+     - Ping-pong buffer of one frequency point (32 samples per half), 2-point vertical DFT, 16-point horizontal DFT of the 8 ports with zero padding, one rounding and saturation
+     - 4 beams per cycle
+   * - Corner turn
+     - ``srsc_corner_turn``
+     - Two sets of four ``fakeram_256x128``, bank control, per-bank channel with read mux and register
+     - 4 samples in and 4 out per cycle
+   * - Delay IDFT
+     - ``srsc_delay_idft``
+     - 64-point inverse DFT per beam: a radix-4 stage across the lanes with W64 twiddle multipliers, then one 16-point radix-2\ :sup:`2` SDF pipeline per lane, one final rounding and saturation
+     - 4 taps per cycle
+   * - Power and noise
+     - ``srsc_power``
+     - I\ :sup:`2` + Q\ :sup:`2` per bin, total power per matrix, sum over the noise window
+     - 4 bins per cycle
+   * - Top-K
+     - ``srsc_topk``
+     - Sorts the 4 candidates of a cycle and inserts them into one sorted list of 16 entries
+     - 4 candidates every second cycle
+   * - Output framer
+     - ``srsc_out_framer``
+     - Threshold, survivor count, header beat, tap beats
+     - 1 beat per cycle
+
+The shared modules are ``srsc_pkg`` (parameters and the settings record), ``srsc_round_sat`` (add-then-shift and saturation), ``srsc_cmul`` (pipelined complex multiply by a Q1.14 twiddle), ``srsc_sram_256x128`` (wrapper of the macro), ``srsc_clock_gate`` (wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) and ``srsc_reset_sync`` (the reset synchronizer).
+The top module is ``srsc``.
+
+Within a frequency point the 32 samples come in port order p = h + 8v + 16·pol (h from 0 to 7 horizontally, v and pol from 0 to 1).
+The beam index is b = kh + 16·kv + 32·pol, with kh from 0 to 15 and kv from 0 to 1, because the horizontal DFT is oversampled twice.
+A bin is a pair (b, t) of beam and delay tap, and for taps 0 to 31 its index is 32·b + t.
+
+Sizing parameter
+================
+
+``LANES`` is the number of samples that the transforms and the corner turn move per cycle.
+It is planned at 4.
+The requirements accept 2 to 4 lanes, with throughput and the latency bound in proportion, but 64 points and a four-bank read do not split over 3 lanes, so ``LANES`` takes the value 4 or 2.
+
+The first synthesis and placement is made at 4 lanes, and its cell count per unit is recorded in runs/.
+``LANES`` is then set to whichever of 4 and 2 comes nearer 52,000 cells as placed, where the 2-lane count is estimated by halving the lane-proportional units (spatial DFT, corner-turn channels, delay IDFT, power, top-K inputs).
+The choice and its figures stand in the same run record.
+
+At 2 lanes the spatial DFT gives two beams per cycle and the corner turn writes a whole word every second cycle.
+A read takes banks j and j+2 of the read set at once, for frequencies k and k+32, so the delay IDFT becomes a radix-2 stage across the two lanes followed by a 32-point SDF per lane, and the top-K takes two candidates per cycle.
+Every stage then needs 2,048 cycles per matrix and the latency bound becomes 2,240 cycles. Because neither stream has backpressure, the source must then send at most one beat every second cycle on average, with at least 2,048 cycles between the first beats of consecutive matrices.
+Everything below is written for 4 lanes.
+
+Arithmetic
+==========
+
+Every stage is defined exactly in integers, and the reference model follows it bit for bit.
+The widths given hold every value that any input can produce, so no stage before the final rounding drops a bit, and any wider register gives the same result.
+
+Notation
+--------
+
+A complex sample has I in bits [15:0] and Q in bits [31:16], both 16-bit signed.
+
+* ``rs(a, s) = (a + ((1 << s) >> 1)) >> s`` with an arithmetic shift, which rounds half up.
+  A shift of 0 adds nothing.
+* ``sat16(a)`` clamps a to the range -32,768 to 32,767.
+* ``cmul14(z, w) = rs(zr·wr - zi·wi, 14) + j·rs(zr·wi + zi·wr, 14)``, where both sums are formed exactly before the single rounding of each component.
+
+The twiddle table is Q1.14, for n from 0 to 63::
+
+    C[n] = floor(16384·cos(2πn/64) + 0.5)
+    S[n] = floor(16384·sin(2πn/64) + 0.5)
+
+The inverse twiddle is Wi[n] = C[n] + j·S[n] and the forward 16-point twiddle is Wf[n] = C[4n] - j·S[4n] for n from 0 to 15.
+Every component lies between -16,384 and 16,384, so it fits 16 signed bits.
+The hardware relies on two identities that hold exactly in these integers, Wf[n+4] = -j·Wf[n] and Wi[n+16] = j·Wi[n].
+The second one gives the whole table from the first 17 entries, which are these (computed from the formula with Python):
+
+==  ======  ======    ==  ======  ======
+n   C[n]    S[n]      n   C[n]    S[n]
+==  ======  ======    ==  ======  ======
+0   16384   0         9   10394   12665
+1   16305   1606      10  9102    13623
+2   16069   3196      11  7723    14449
+3   15679   4756      12  6270    15137
+4   15137   6270      13  4756    15679
+5   14449   7723      14  3196    16069
+6   13623   9102      15  1606    16305
+7   12665   10394     16  0       16384
+8   11585   11585
+==  ======  ======    ==  ======  ======
+
+Spatial DFT
+-----------
+
+For the samples x[p] of one frequency point and a beam b = kh + 16·kv + 32·pol, the forward transform is::
+
+    acc[b] = Σ(v=0..1) Σ(h=0..7) (-1)^(v·kv) · x[h + 8v + 16·pol] · Wf[(h·kh) mod 16]
+    Y[b]   = sat16(rs(acc_re, 14 + s_sp)) + j·sat16(rs(acc_im, 14 + s_sp))
+
+where s_sp is the matrix's spatial shift.
+The sum is exact, and it is rounded and saturated once.
+
+The hardware uses an exact factorisation of the same sum.
+The vertical step forms u[h] = x[h + 16·pol] + (-1)^kv · x[h + 8 + 16·pol] (17 bits).
+A word holds beams 4g to 4g+3, with group g = (pol, kv, c) for pol = g[3], kv = g[2] and c = g[1:0], and lane l giving kh = 4c + l.
+For h0 from 0 to 3 the datapath forms v = u[h0] + (-j)^l·u[h0+4] (18 bits), multiplies it exactly by the constant Wf[h0·l] (33 bits, with only h0·l in {1, 2, 3, 6, 9} needing a multiplier), and adds the four products after turning each by (-j)^((h0·c) mod 4).
+The sum acc needs 35 bits.
+
+The spatial DFT delivers one word per cycle, for each frequency point f the groups g = 0 to 15 in order, with beam 4g + l in bits [32l+31:32l].
+
+Delay IDFT
+----------
+
+For beam b the input is y[f], the spatial output at frequency f.
+The 64-point inverse transform is split into a radix-4 stage across the four read lanes and a 16-point transform per lane.
+With q from 0 to 3, k from 0 to 15, k' from 0 to 7 and k3 from 0 to 3::
+
+    a_q[k]          = Σ(j=0..3) y[k + 16j] · j^((j·q) mod 4)                   19 bits
+    b_q[k]          = cmul14(a_q[k], Wi[k·q])                                  19 bits
+    c[m1][k']       = b[k'] + (-1)^m1 · b[k' + 8]                              20 bits
+    d[m1][m2][k3]   = c[m1][k3] + (-1)^m2 · j^m1 · c[m1][4 + k3]               21 bits
+    e[m1][m2][k3]   = cmul14(d[m1][m2][k3], Wi[4·k3·(m1 + 2·m2)])              21 bits
+    f[m3a][k3b]     = e[k3b] + (-1)^m3a · e[2 + k3b]     (same m1, m2)          22 bits
+    X               = f[m3a][0] + (-1)^m3b · j^m3a · f[m3a][1]                 23 bits
+    z[t]            = sat16(rs(X_re, s_dl)) + j·sat16(rs(X_im, s_dl))
+
+Here m = m1 + 2·m2 + 4·m3a + 8·m3b and the tap is t = 4m + q.
+s_dl is the matrix's delay shift.
+The transform keeps its full growth to the end, with no internal saturation.
+The twiddle products b and e are rounded back to the data's scale, and the delay shift and the 16-bit saturation are applied once, at the end.
+Every sample of e goes through its multiplier, and where the twiddle is Wi[0] = 16384 or Wi[16] = j·16384 the product is exact.
+Lane 0 of the radix-4 stage has the twiddle Wi[0] throughout, so it passes its multiplier by with equal delay and gives the same result.
+
+In hardware each lane q runs one radix-2\ :sup:`2` SDF pipeline with delay lines of 8, 4, 2 and 1 samples and the W16 multiplier after the second butterfly.
+The W64 multipliers take 19-bit data and the W16 multipliers 21-bit data, each by a 16-bit twiddle.
+Within the 16-cycle block of a beam, position p of lane q carries tap 4·bitrev4(p) + q, where bitrev4 reverses the four bits of p (p = 0, 1, 2, 3 give m = 0, 8, 4, 12).
+Taps 0 to 31 therefore leave at the even positions, on all four lanes, every second cycle.
+
+Power and noise
+---------------
+
+For every bin of the matrix::
+
+    P(b, t) = I² + Q²                                        32 bits unsigned, all 64 taps
+    total   = Σ(b) Σ(t=0..63) P(b, t)                        44 bits
+    window  = Σ(b) Σ(i=0..2^n-1) P(b, (start + i) mod 64)    44 bits
+    floor   = window >> (6 + n)
+    keep    ⇔ 16·P ≥ floor·F
+
+The floor divides the window sum by its 64·2\ :sup:`n` bins with a truncating shift, and the threshold test compares 36-bit and 39-bit integers exactly.
+F is the threshold factor in unsigned 4.4, so 16·P ≥ floor·F means P ≥ floor·F/16.
+The sums use carry-save accumulators with a final add in the next stage.
+
+Top-K and report
+----------------
+
+The candidates are the 2,048 bins with t < 32.
+Each has the 43-bit key {P, 2047 - bin}, which is unique, and a larger key ranks first.
+The lower bin index therefore wins a tie of power, whatever the order in which the bins arrive.
+The list holds the 16 largest keys.
+An empty entry is invalid and loses to every candidate.
+
+A candidate group of four arrives at most every second cycle, because taps below 32 leave only at even positions.
+The unit sorts the four candidates one stage ahead, compares each against all 16 entries in one cycle, and shifts and inserts in the next.
+A testbench assertion checks that no two candidate groups come in consecutive cycles.
+
+The report of a matrix keeps the list entries i (0 to 15, in rank order) for which i < K, the entry is valid and 16·P ≥ floor·F.
+Because the list is sorted by power, the survivors are a prefix of it, and N, their count, lies between 0 and 16.
+The report is a header beat with the total power, N and the framing flags, then N tap beats in rank order with I, Q, tap and beam.
+Its bit layout and timing are in the interface description (sections Output beats and Stream timing).
+
+Settings
+========
+
+A settings beat carries six fields, which are clamped to their ranges when the beat is decoded, so every stored copy holds the clamped value.
+The bit positions are given in the interface description (section Settings beat).
+
+=================================  ==========  ==================  =============
+Field                              Range       Larger values       Reset value
+=================================  ==========  ==================  =============
+K, taps to report                  0 to 16     17 to 31 act as 16  16
+Noise window start tap             0 to 63     none                48
+Window length code n (2^n taps)    0 to 5      6 and 7 act as 5    4 (16 taps)
+Threshold factor F (unsigned 4.4)  0 to 255    none                0x10 (1.0)
+Spatial shift s_sp                 0 to 4      5 to 7 act as 4     4
+Delay shift s_dl                   0 to 6      7 acts as 6         6
+=================================  ==========  ==================  =============
+
+The reset values give taps 48 to 63 as the noise window, a factor of 1.0 and the largest shifts.
+With K = 0 the report is the header alone, with N = 0 and ``tlast`` on the header.
+A window that runs past tap 63 wraps, so it covers taps (start + i) mod 64 for i from 0 to 2\ :sup:`n` - 1.
+
+A settings beat may come at any time, also between the data beats of a matrix or while data beats are being dropped.
+It replaces the pending settings at once, and the framer copies the pending settings into the matrix's snapshot at beat 0 of every matrix, so new settings take effect from the next matrix.
+
+Framing
+=======
+
+A matrix is 1,024 data beats, with ``s_axis_tlast`` on beat 1023.
+Data beats are counted from 0 after reset, after a completed matrix, and after a discarded or dropped packet.
+
+* If ``tlast`` comes on beat i < 1023, the partial matrix, that beat included, is discarded and nothing of it reaches the output.
+  Its corner-turn set is written again by the next matrix.
+  A pending "discarded" flag is set and travels in the snapshot of the next matrix that starts, and is then cleared.
+* If beat 1023 comes without ``tlast``, the matrix is processed normally and its own header carries the "missing tlast" flag.
+  The data beats after it are dropped up to and including the next one with ``tlast``, and the beat after that is beat 0 of a new matrix.
+  A drop does not set the discarded flag.
+
+The missing-tlast flag is only known at beat 1023, long after the matrix's snapshot has been taken and copied by the spatial DFT and the corner turn's write side.
+It therefore travels with the end-of-matrix marker, and the corner turn joins it to the matrix's record at the last write of the set.
+
+Corner turn
+===========
+
+Each set holds one matrix of 64 beams by 64 frequencies, 4,096 samples of 32 bits, which fills exactly four 256x128 macros.
+A word holds four beams of one frequency.
+Frequency f of beam b is stored in bank f div 16, at address (f mod 16)·16 + b div 4, in word lane b mod 4.
+
+The spatial DFT delivers word (f, g), beams 4g to 4g+3 of frequency f, in one cycle, and it is written whole to bank f div 16 of the write set at address (f mod 16)·16 + g.
+The macros have no bit mask, so a word is always written whole.
+The write set toggles after the last word (f = 63, g = 15) of a matrix.
+
+The read phase of a set starts in the cycle after its last write and lasts exactly 1,024 cycles, one per beam b (0 to 63) and step k (0 to 15), beam by beam.
+In every cycle all four banks of the read set are read at address k·16 + b div 4, and lane b mod 4 of bank j gives frequency k + 16j.
+Lane j of the delay IDFT therefore receives y[k + 16j], which is the input order of its radix-4 stage.
+
+Because a read needs all four banks in the same cycle, a set is never read while it is still being written.
+The words of a matrix are written at the same fixed delay after their input beats, so with the input back to back the last write of matrix n+1 comes exactly 1,024 cycles after that of matrix n, and its read phase starts in the cycle after matrix n's ends.
+Matrix n+2 writes the set of matrix n, and its first beat comes at least 1,025 beats after matrix n's last, so its first write comes at the earliest in the cycle after the last read of that set.
+The sets swap with no stall cycle and no bubble.
+This holds with zero slack, so nothing may be added between the last write and the first read.
+Gaps and settings beats in the input only add slack.
+
+Each bank pair (set A bank j, set B bank j) shares a channel between the two macros.
+The channel holds the shared 128-bit write-data register, the address, chip-enable and write-enable registers of each macro, the 2:1 set mux, the 4:1 lane mux and the 32-bit read register.
+Every SRAM read reaches that register in the cycle after the macro's clock edge.
+The project's simulations use a model of the macro of our own that writes the word whole, returns the old word on a read and holds its output when ``ce_in`` is low, because the kit's model ORs every write into the old word.
+
+Settings path
+=============
+
+Three matrices are in flight at a matrix boundary (one at the input, one in the corner turn, one in the back end), so one copy of the settings is not enough.
+A start-of-matrix marker travels with the first sample of every matrix.
+
+1. The input framer takes the snapshot at beat 0, with the discarded flag.
+2. The spatial DFT latches the spatial shift, and passes the record on with word (f 0, g 0).
+3. The corner turn keeps a write-side record per set, taken with word (f 0, g 0), and adds the missing-tlast flag at word (f 63, g 15).
+4. At the first read of a set, its record is copied into the back-end copy of that set's tag, which stays until the same tag's next read phase.
+   Every sample after the corner turn carries the one-bit tag.
+5. The delay IDFT rounds with the delay shift of its sample's tag, the power unit uses that tag's window, and the output framer uses its K, F and flags.
+
+Each stage thus uses the settings of the matrix that it is working on, also when every matrix of a back-to-back stream has different settings.
+
+Reset
+=====
+
+There is one clock, ``clk``, and one reset, ``rst_n``, which is asynchronous and active low, so a reset always affects the whole block.
+``srsc_reset_sync`` has two stages that ``rst_n`` clears asynchronously, followed by two plain flops with no reset.
+The second plain flop gives the synchronous, active-high core reset ``rst``, so the core sees both edges of the reset on clock edges, and both are timed like any other path.
+Only the two asynchronously cleared stages see ``rst_n``.
+Every other flop resets synchronously from ``rst`` or has no reset, which is the case for the data-path registers.
+
+Cycle i is the interval that ends at rising edge i.
+An input of cycle i is sampled at edge i, and an output seen in cycle j was set at edge j-1.
+With ``rst_n`` low from cycle a to cycle r-1 and high again in cycle r:
+
+==============  ==========================================================================
+Cycle or edge   What happens
+==============  ==========================================================================
+cycle a         ``rst_n`` falls and clears the two synchronizer stages at once
+edges a, a+1    the two plain flops carry the assertion to ``rst``
+cycle a+2       the last cycle with normal outputs
+edge a+2        the first edge that resets the core
+cycle a+3       ``m_axis_tvalid`` is low from here until new reports come
+cycle r         ``rst_n`` rises
+edges r to r+3  the four flops carry the release to ``rst``
+edge r+3        the last edge that resets the core, so the input of cycle r+3 is ignored
+cycle r+4       the first beat accepted, as beat 0 of a matrix or as a settings beat
+==============  ==========================================================================
+
+A reset loses everything in flight: partial matrices, matrices in the corner turn and the back end, reports not yet sent, the pending settings (which return to their reset values), the discarded flag and the dropping state.
+A report cut by the reset stops without ``tlast``, and the beats seen before the cut are valid and complete.
+In silicon an edge of ``rst_n`` close to a clock edge may shift entry or release by one cycle, because the first stage after it can resolve either way.
+
+Latency and throughput
+======================
+
+The latency is counted from the cycle T of a matrix's last data beat (beat 1023) to the cycle in which its header is seen.
+It is a constant of the design, the same for every matrix, and the RTL gives @LATENCY@ cycles, against the bound of 1,120.
+The corner turn alone takes 1,024 cycles of it, because no beam can be transformed before its last frequency point has been written.
+The table gives the estimate from which the pipeline was planned.
+It allows one more stage in each of the wider twiddle multipliers that the full growth brings, and the reset synchronizer adds nothing to it.
+
+====================================================================  ==============================
+Step                                                                  Cycles after T (estimate)
+====================================================================  ==============================
+Spatial DFT of the last frequency point, pipeline depth d             d ≈ 5
+16 writes of the last frequency point, read phase starts              d + 16 ≈ 21
+Last read issued                                                      ≈ 1,044
+SRAM, channel register, transport register to the east                ≈ 1,047
+Delay IDFT of the last beam (radix-4 stage, twiddles, 16-point SDF)   ≈ 1,074
+Power, candidate sort, list insertion                                 ≈ 1,079
+Threshold, count, header register                                     ≈ 1,082
+====================================================================  ==============================
+
+That leaves about 38 cycles below the bound, and any stage added after the corner turn is paid from them.
+
+The SDF delay lines still hold 15 samples of the last beam when the last read is issued, and those leave only while the lines shift.
+The IDFT therefore shifts in every cycle with a read and, after the last read of a phase, until a flush counter loaded with its pipeline depth runs out, taking zeros meanwhile.
+Its clock gate is open for both.
+The end-of-matrix marker closes the top-K list and the power sums, and the next matrix restarts them with no clearing cycle.
+Back to back, the next matrix's bins follow two cycles later, so neither adds a bubble, and with the input idle the header still comes at the fixed latency.
+
+Back to back, one matrix takes 1,024 cycles, 963.584 ns at 941 ps, which gives 518 matrices per 0.5 ms slot against the required 512.
+A settings beat between two matrices adds one input cycle, which the fixed latency carries to the headers, so the throughput figure is measured over back-to-back stretches with no settings beat.
+
+Clocks, modes and constraints
+=============================
+
+===============  ==================================================================
+Item             Value
+===============  ==================================================================
+Clock            ``clk``, 941 ps in mode ``func``, 10 ns in mode ``shift``
+Modes            ``func`` with ``scan_en`` 0, ``shift`` with ``scan_en`` 1
+Uncertainty      28 ps for setup and 8 ps for hold, in both modes
+Corners          SS (0.63 V, 100 C) for setup, SS, TT (0.7 V, 25 C) and FF (0.77 V, 0 C) for hold
+Derates          5% early and late on cells and nets, 10% on the SRAM macros, which have a typical view only
+Routing          M1 to M7 for signals
+===============  ==================================================================
+
+The sign-off modes hold ``scan_en`` by case analysis.
+The flow's own SDC leaves ``scan_en`` free, so that timing repair also sees the shift paths through the clock gates, which it would otherwise not time.
+Every port register and the reset synchronizer's plain flops are constrained like any other path, and ``rst_n`` itself enters only the asynchronous clear of the two synchronizer stages.
+The constraints of each mode are written by clock and by interface, and every exception carries its reason beside it.
+
+The port budgets count from the mean clock arrival at our registers (interface description, section Timing budgets).
+The first and last flop of each stream sit at their edge, with an input or output buffer at each pin.
+The sign-off holds the clock arrival at the port registers near the mean (for this kit within 5% of the period or 30 ps), and we budget the tighter 30 ps as skew.
+
+* West input: 941 - 380 - 28 - 30 = 503 ps remain for the input buffer, the wire to the first register and its setup, which is about 40 ps for ``SDFHx1`` at SS.
+* East output: 941 - 425 - 28 - 30 = 458 ps remain for the last register's clock to output, which is about 90 ps for ``SDFHx1`` at SS, the wire and the output buffer.
+
+Both leave several hundred picoseconds for a path of one buffer and a short wire, so the stream ports are not critical as long as their registers stay at the edge.
+
+Floorplan
+=========
+
+The floorplan follows the data flow from west to east: input framer and spatial DFT, then the corner turn across the middle, then delay IDFT, power, top-K and output framer.
+
+Outline
+-------
+
+The outline is a rectangle twice as wide (west to east) as it is tall, and its area gives 46% starting utilization, counted as in OpenROAD as synthesized standard-cell area plus macro area over the core area.
+One ``fakeram_256x128`` is 16.72 by 84.0 µm, 1,404.48 µm\ :sup:`2`, so the eight macros take 11,236 µm\ :sup:`2`.
+With the planned estimate of 7,500 µm\ :sup:`2` of cells the core is (11,236 + 7,500) / 0.46 ≈ 40,700 µm\ :sup:`2`, about 285 by 143 µm.
+The exact size is derived the same way from the cell area of the first synthesis, and it is recorded in runs/ with that run.
+
+Macros and channels
+-------------------
+
+The eight macros stand in one row across the die, vertically centred, in orientation R0 or MY so that their M4 pins face a channel.
+Each pair puts set A bank j (MY, pins east) and set B bank j (R0, pins west) on either side of a channel of about 10 µm, and the pairs stand about 4 µm apart, back to back.
+The row is 8 × 16.72 + 4 × 10 + 3 × 4 ≈ 186 µm wide and 84 µm tall, which leaves strips of about 29 µm above and below it.
+The macros obstruct M1 to M4 only, so the 128-bit write bus and the four 32-bit read buses cross the row on M5 to M7.
+
+Regions
+-------
+
+The back end (delay IDFT, power, top-K, output framer) is about twice the front end's area, so the row sits west of centre.
+The spatial DFT and the input framer fill the west region.
+The delay IDFT, power, top-K and output framer fill the east region and the strips above and below the eastern pairs.
+The row's offset is set so that both sides reach about the same local density, from the area per unit of the first synthesis, and the area of each region is recorded with the first floorplan in runs/.
+As an example with the plan's estimate, a third of 7,500 µm\ :sup:`2` west of the row and two thirds east of it and in the strips spread evenly at about 30% when the row starts about 59 µm from the west edge.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 76 12
+
+   * - Edge
+     - Pins
+     - Count
+   * - West
+     - ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tdata[63:0]``
+     - 67
+   * - East
+     - ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tdata[63:0]``
+     - 67
+   * - South
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 19
+   * - North
+     - none
+     - 0
+
+Bit 0 of each bus is the southmost pin of its edge, which is the order agreed with both neighbours.
+67 pins along 143 µm is a pitch of about 2.1 µm, far above the routing pitch.
+The clock pin sits in the middle of the south edge.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and a mesh on M8 and M9, with the block's supply pins on M9.
+The static IR drop is analysed with the supply fed at a 50 µm grid of points on the M9 straps, which stands in for the SoC's connection, and the limit is 2% per rail.
+
+Each SRAM is taken as 3 mW.
+Its Liberty gives 1.345 pJ on each clock edge and 128.9 µW of leakage, so at 1.0625 GHz it draws 2 × 1.345 pJ × 1.0625 GHz + 0.129 mW = 2.858 + 0.129 = 2.99 mW.
+If the power report gives a macro less than 3 mW, the difference is added under ``[power] macro_mw`` in the sign-off configuration, and the IR record lists each macro's power.
+The macro row then draws 8 × 3 mW over 186 × 84 µm, about 1.6 W/mm\ :sup:`2`, so a feed point of the 50 µm grid carries about 50 × 50 µm\ :sup:`2` × 1.6 W/mm\ :sup:`2` = 4 mW, 5.7 mA at the typical 0.7 V.
+The stock grid fed this way dropped 2.7% on this kit.
+We therefore size the M8 and M9 straps at about 2 µm wide every 12 µm for each net, which gives the mesh about 2.4 Ω per square, and estimate the mesh's drop below 1%, which leaves the other half of the limit to the M5 and M6 straps, the vias and the rails.
+The sign-off's ir check gives the figure, and its record in runs/ names the run.
+
+Clock tree
+----------
+
+The clock enters at the middle of the south edge.
+The SRAM clock pins join the register tree rather than a separate macro tree, because every read must reach a channel register within one period.
+The tree uses M5's wire model.
+Clock gates sit on the input buffer halves of the spatial DFT, the IDFT delay lines, the top-K list and the output buffer, each near its loads.
+The port registers sit at their edges, and the tree must bring them within the 30 ps of the mean arrival budgeted above.
+
+Vt mix
+------
+
+RVT is the primary flavour, for flops, clock tree, taps and ties.
+LVT and SLVT cells are used by timing repair, and SLVT is at most 35% of the cells.
+
+Scan
+====
+
+Scan uses eight chains of ``SDFHx*`` scan flops, inserted on the synthesized netlist and stitched by location by the project's own script.
+These flops have only a QN output, so every link of a chain inverts, and the chain report gives each chain's length and polarity.
+Every flop but the two reset synchronizer stages is on a chain, which is why no other flop may have an asynchronous reset.
+In RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread, and the scan insertion connects them.
+Shift runs at 100 MHz with ``scan_en`` high, which also opens every clock gate through its test enable.
+The synchronous resets act through the D input, which shift bypasses, so the chains shift at either level of ``rst_n``.
+
+Critical paths
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Path
+     - Plan
+   * - SRAM read to channel register
+     - 218 ps clock to output plus the 10% derate, the 2:1 and 4:1 mux in the channel, and no other logic
+   * - Write data and address into the macros
+     - Registered in the channel, 50 ps setup and hold at the macro, hold buffers in the channel
+   * - Twiddle multipliers
+     - 19 by 16 bits (W64) and 21 by 16 bits (W16), signed, pipelined in three stages with the rounding in the last, or four where the wider input needs it
+   * - Top-K insertion
+     - Candidates sorted one stage ahead, then each compared against all 16 entries on the 43-bit key and the list shifted. In one cycle this is about 915 ps at RVT, so it takes two pipelined cycles
+   * - Accumulators
+     - Carry-save, then a final add in the next stage
+   * - Ports
+     - Registered at the edge, with the margins derived above
+
+Verification
+============
+
+A Python reference model, exact in integers, implements this document and gives the expected output beats of every test case, with their cycles.
+Its generator writes the cases into tests/cases/, each file saying that it is generated.
+The self-checking SystemVerilog testbench is written from this document and the interface description, independently of the RTL.
+It replays every case through Verilator, checks every output beat bit for bit, checks the fixed latency of every header, checks that the output data are 0 while ``m_axis_tvalid`` is low, and asserts that no two top-K candidate groups come in consecutive cycles.
+
+===========  =========================================================================================
+Case         What it covers
+===========  =========================================================================================
+workload     At least eight matrices at full rate, settings changes before some, at least three back-to-back pairs with none between, different settings on every matrix, the third matrix reusing set A, activity for power
+settings     Every field at its extremes and out of range, including K 0, 1 and 16, a wrapping window, F 0 and 255, shifts 0 and largest, on back-to-back matrices, with settings beats in mid-matrix, twice in a row and while dropping
+ties         An all-zero matrix with K 16, and equal peaks at taps 4 and 16 of beam 0 with K 1
+gaps         Random input gaps, settings beats between matrices, and an isolated matrix followed by a long idle, all at the same latency
+framing      Early ``tlast`` on beat 0 and in mid-matrix, two discards in a row, a 1,025-beat packet followed at once by a matrix, a drop that swallows a whole matrix
+reset        Reset in mid-traffic and during a report, a short reset, and a data beat and a settings beat in the first cycle after reset
+rounding     Rounding ties and saturation with shifts of 0, and strong aligned tones that use the IDFT's full growth
+random       Random matrices and random settings, bit-exact against the model
+===========  =========================================================================================
+
+The workload run prints these figures.
+
+=========================================  ==========================================================================
+Figure line                                Meaning
+=========================================  ==========================================================================
+``FIGURE matrix_cycles N``                 Largest interval between consecutive headers over back-to-back stretches with no settings beat, at least three pairs
+``FIGURE latency_min_cycles N``            Smallest latency over all matrices
+``FIGURE latency_max_cycles N``            Largest latency over all matrices
+``FIGURE stall_cycles N``                  Cycles by which the output schedule slips behind the fixed one, summed over the workload
+=========================================  ==========================================================================
+
+The project's own scripts cover what the sign-off command does not measure:
+
+* a scan shift simulation that shifts a pattern through every chain of the scan-inserted netlist and checks its length and polarity;
+* a short four-state run in Icarus, in which no control output (``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``) is unknown after reset;
+* a check that holds the placed design and the flow's settings to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains, routing layers), run in CI;
+* the Vt mix of the final netlist against the 35% limit of SLVT.
+
+The clock skew at the port registers is judged by the sign-off's clock check, so no script of ours repeats it.
+
+``signoff run signoff/srsc.toml`` is the sign-off.
+It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, setup and hold in both modes at every corner with extracted parasitics, the port budgets and the skew at the port registers, slew, capacitance and fanout, placement, routing, antennas, the power grid and static IR drop, and DRC and LVS.
+CI runs it on the bench and the design, and runs the flow through global placement with the early sign-off on the placed database.
+The figures of each run stand in runs/, with the run that made them.
