@@ -30,7 +30,7 @@ class CaseBuilder:
     def next_line(self):
         return len(self.lines)
 
-    def reset(self, count, beats=None):
+    def reset(self, count, beats=False):
         """rst_n low for count lines; beats, when given, keep tvalid high with junk data."""
         for index in range(count):
             if beats:
@@ -272,9 +272,14 @@ def case_settings():
 
     start(builder, settings[0])
     for index in range(len(settings)):
-        amplitude = 1500.0 if index == 6 else 4000.0
-        paths = random_paths(rng, 3, amplitude)
-        beats = beats_of(channel_matrix(rng, paths, 700.0))
+        # A weak user under the factor of 255
+        if index == 2:
+            paths = random_paths(rng, 1, 600.0, integer=True)
+            noise = 2000.0
+        else:
+            paths = random_paths(rng, 3, 1500.0 if index == 6 else 4000.0)
+            noise = 700.0
+        beats = beats_of(channel_matrix(rng, paths, noise))
         inserts = {}
         if index + 1 < len(settings):
             inserts[rng.randrange(200, 800)] = [("settings", settings[index + 1])]
@@ -293,6 +298,7 @@ def case_settings():
     assert len(reports[3].result.beats) == 1
     for report in reports:
         assert report.settings.delay_shift in (4, 6)
+    assert len(reports[2].result.survivors) < 16, "a factor of 255 does not limit the report"
     builder.notes.append("survivors per matrix: %s" % [
         "%d/%d" % (len(report.result.survivors), report.settings.topk) for report in reports])
     return result
@@ -448,7 +454,7 @@ def case_reset():
     builder.reset(6, beats=True)
     release_two = builder.next_line
     for _ in range(4):
-        builder.settings(settings_word(topk=1, factor=0xFF))
+        builder.beat(rng.getrandbits(64))
     first_two = builder.next_line
     builder.settings(settings_word(topk=16, factor=0x08, delay=5, spatial=3))
     last_two = builder.matrix(user_beats())
@@ -466,7 +472,8 @@ def case_reset():
     # One line of reset while the report of the matrix before is being sent
     builder.reset(1)
     release_three = builder.next_line
-    builder.idle(4)
+    for _ in range(4):
+        builder.settings(settings_word(topk=1, factor=0xFF, delay=4))
     first_three = builder.next_line
     builder.matrix(user_beats())
 
@@ -474,7 +481,7 @@ def case_reset():
     reports = result.sent()
     assert result.events("first")[0] == first == release + 4
     assert first_two == release_two + 4 and first_two in result.events("settings")
-    assert release_two + 3 not in result.events("settings")
+    assert not any(release_three <= line < first_three for line in result.events("settings"))
     assert first_three == release_three + 4 and first_three in result.events("first")
     assert len(reports) == 2
     cut = reports[0]

@@ -165,7 +165,7 @@ def decode_settings(word):
 
 def encode_settings(topk, window_start, window_log2, factor, spatial_shift, delay_shift, ignored=0):
     """Raw field values, out-of-range ones included; ignored holds the unused bits."""
-    unused = 0xFFFFFF80_000000E0 | (0x3 << 14) | (0x1F << 19) | (1 << 35) | (1 << 39)
+    unused = 0xFFFFFF80_000000E0 | (0x3 << 14) | (0x1F << 19) | (1 << 35)
     word = ignored & unused
     word |= topk & 0x1F
     word |= (window_start & 0x3F) << 8
