@@ -500,18 +500,28 @@ Its generator writes the cases into tests/cases/, each file saying that it is ge
 The self-checking SystemVerilog testbench is written from this document and the interface description, independently of the RTL.
 It replays every case through Verilator, checks every output beat bit for bit, checks the fixed latency of every header, checks that the output data are 0 while ``m_axis_tvalid`` is low, and asserts that no two top-K candidate groups come in consecutive cycles.
 
-===========  =========================================================================================
-Case         What it covers
-===========  =========================================================================================
-workload     At least eight matrices at full rate, settings changes before some, at least three back-to-back pairs with none between, different settings on every matrix, the third matrix reusing set A, activity for power
-settings     Every field at its extremes and out of range, including K 0, 1 and 16, a wrapping window, F 0 and 255, shifts 0 and largest, on back-to-back matrices, with settings beats in mid-matrix, twice in a row and while dropping
-ties         An all-zero matrix with K 16, and equal peaks at taps 4 and 16 of beam 0 with K 1
-gaps         Random input gaps, settings beats between matrices, and an isolated matrix followed by a long idle, all at the same latency
-framing      Early ``tlast`` on beat 0 and in mid-matrix, two discards in a row, a 1,025-beat packet followed at once by a matrix, a drop that swallows a whole matrix
-reset        Reset in mid-traffic and during a report, a short reset, and a data beat and a settings beat in the first cycle after reset
-rounding     Rounding ties and saturation with shifts of 0, and strong aligned tones that use the IDFT's full growth
-random       Random matrices and random settings, bit-exact against the model
-===========  =========================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Case
+     - What it covers
+   * - workload
+     - Twelve matrices at full rate from a channel model of a few propagation paths and noise, with settings beats in mid-matrix before four of them, at least three back-to-back pairs, five different settings, reports limited by K and by the threshold, and set A used again by the third matrix. It gives the FIGURE lines and the activity for power
+   * - settings
+     - Seven back-to-back matrices that change K and the delay shift on every one: K 0, 1, 16 and the out-of-range 17 and 31, wrapping windows, F 0 and 255, spatial shifts from 0 to out of range, the delay shift at its limit and out of range, and ignored bits set
+   * - ties
+     - An all-zero matrix with K 16, and equal peaks at taps 4 and 16 of beam 0 with K 1
+   * - gaps
+     - An isolated matrix followed by a long idle, gaps inside matrices, a settings beat between matrices and a back-to-back pair, every header at the fixed latency
+   * - framing
+     - Two discards in a row, a settings beat with ``tlast`` in mid-matrix, a discard of 1,001 beats, a 1,025-beat packet followed at once by a matrix, and a missing ``tlast`` with a long dropped tail that carries a settings beat
+   * - reset
+     - Beats in the ignored cycles and a data beat in the first accepted one, reset in mid-traffic with a settings beat in the first accepted cycle, a discard flag that must not survive a reset, and a one-cycle reset that cuts a report
+   * - rounding
+     - Rounding ties and saturation with shifts of 0, and large coherent frequency points that use the IDFT's full growth
+   * - random
+     - Random samples at three amplitudes and random settings words, bit-exact against the model
 
 The workload run prints these figures.
 
