@@ -442,7 +442,7 @@ Its Liberty gives 1.345 pJ on each clock edge and 128.9 µW of leakage, so at 1.
 If the power report gives a macro less than 3 mW, the difference is added under ``[power] macro_mw`` in the sign-off configuration, and the IR record lists each macro's power.
 The macro row then draws 8 × 3 mW over 186 × 84 µm, about 1.6 W/mm\ :sup:`2`, so a feed point of the 50 µm grid carries about 50 × 50 µm\ :sup:`2` × 1.6 W/mm\ :sup:`2` = 4 mW, 5.7 mA at the typical 0.7 V.
 The stock grid fed this way dropped 2.7% on this kit.
-We therefore size the M8 and M9 straps at about 2 µm wide every 12 µm for each net, which gives the mesh about 2.4 Ω per square, and estimate the mesh's drop below 1%, which leaves the other half of the limit to the M5 and M6 straps, the vias and the rails.
+We therefore size the M8 and M9 straps at about 2 µm wide every 12 µm for each net, which gives the mesh about 2.4 Ω per square. A sheet of that resistance fed at points 50 µm apart drops about I·R/2π·ln(50 µm / 2 µm) = 5.7 mA × 2.4 Ω / 2π × 3.2 ≈ 7 mV, about 1% of 0.7 V, which leaves the other half of the limit to the M5 and M6 straps, the vias and the rails.
 The sign-off's ir check gives the figure, and its record in runs/ names the run.
 
 Clock tree
