@@ -25,7 +25,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=settings", "+test=ties", "+test=gaps", "+test=framing",
+                 "+test=reset", "+test=rounding", "+test=random"]
   },
   "spec": "doc/specification.rst",
   "model": "model/srsc_model.py",
