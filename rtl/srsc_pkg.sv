@@ -19,15 +19,7 @@ package srsc_pkg;
     logic       missing_tlast;
   } settings_t;
 
-  localparam settings_t SETTINGS_RESET = '{
-    topk:          5'd16,
-    window_start:  6'd48,
-    window_log2:   3'd4,
-    factor:        8'h10,
-    spatial_shift: 3'd4,
-    delay_shift:   3'd6,
-    discarded:     1'b0,
-    missing_tlast: 1'b0
-  };
+  // K 16, window taps 48..63, F 1.0, spatial shift 4, delay shift 6, no flags
+  localparam settings_t SETTINGS_RESET = '{5'd16, 6'd48, 3'd4, 8'h10, 3'd4, 3'd6, 1'b0, 1'b0};
 
 endpackage
