@@ -1,0 +1,33 @@
+# Sorrel-SRSC: RTL to GDS, hand-off views and sign-off
+#
+#   make cases      regenerate tests/cases from the reference model
+#   make ci         what CI runs (bench with mutants, flow through global placement, early sign-off, floorplan check)
+#   make signoff    the whole flow to GDS, the views, the sign-off command and the project's own checks
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/srsc.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: cases model-test bench mutants fourstate ci signoff
+
+cases: model-test
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/mutants
+
+fourstate:
+	scripts/fourstate.sh
+
+ci:
+	scripts/ci.sh
+
+-include flow/flow.mk
