@@ -10,6 +10,7 @@
     "rtl/srsc_in_framer.sv",
     "rtl/srsc_spatial_dft.sv",
     "rtl/srsc_corner_turn.sv",
+    "rtl/srsc_w16_rotate.sv",
     "rtl/srsc_delay_idft.sv",
     "rtl/srsc_power.sv",
     "rtl/srsc_topk.sv",

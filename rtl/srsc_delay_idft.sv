@@ -212,10 +212,8 @@ module srsc_delay_idft (
     logic signed [18:0] w64_im;
     logic signed [20:0] w16_re;
     logic signed [20:0] w16_im;
-    logic [5:0]         w16_index;
     logic [3:0]         w16_exponent;
     logic [3:0]         w16_pos;
-    logic [31:0]        w16_twiddle;
     logic signed [15:0] tap_re;
     logic signed [15:0] tap_im;
 
@@ -346,20 +344,17 @@ module srsc_delay_idft (
       end
     end
 
-    // W16 twiddle, index 4*k3*(m1 + 2*m2) with k3 = p[1:0], m1 = p[3], m2 = p[2]
+    // W16 twiddle exponent k3*(m1 + 2*m2), with k3 = p[1:0], m1 = p[3], m2 = p[2]
     assign w16_pos = label_pos[AGE_W16];
     assign w16_exponent = w16_pos[1:0] * {w16_pos[2], w16_pos[3]};
-    assign w16_index = {w16_exponent, 2'b00};
-    assign w16_twiddle = inverse_twiddle(w16_index);
 
-    srsc_cmul #(.DATA_W(21)) u_w16 (
-      .clk        (pipeline_clk),
-      .in_re      (stage[1].result_re),
-      .in_im      (stage[1].result_im),
-      .twiddle_re (w16_twiddle[15:0]),
-      .twiddle_im (w16_twiddle[31:16]),
-      .out_re     (w16_re),
-      .out_im     (w16_im)
+    srsc_w16_rotate #(.DATA_W(21)) u_w16 (
+      .clk      (pipeline_clk),
+      .in_re    (stage[1].result_re),
+      .in_im    (stage[1].result_im),
+      .exponent (w16_exponent),
+      .out_re   (w16_re),
+      .out_im   (w16_im)
     );
 
     // Final rounding by the delay shift
