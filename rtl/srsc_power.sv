@@ -1,7 +1,8 @@
 // Power and noise: I^2 + Q^2 of every tap, the matrix's total and noise-window sums, and the
-// candidates of taps 0 to 31 for the top-K. Squares are registered first and the powers next, so a
-// candidate group leaves two cycles after its taps. The sums restart with the first group of a
-// matrix and close with the last, one cycle later, into held output registers.
+// candidates of taps 0 to 31 for the top-K. Each power is one sum of the folded partial products of
+// both squares, registered and then held one more stage, so a candidate group leaves two cycles after
+// its taps. The sums restart with the first group of a matrix and close with the last, one cycle
+// later, into held output registers.
 module srsc_power (
   input  logic         clk,
   input  logic         rst,
@@ -40,8 +41,7 @@ module srsc_power (
   logic [2:0]   square_tap;
   logic [5:0]   square_beam;
   logic [127:0] square_iq;
-  logic [31:0]  square_re [4];
-  logic [31:0]  square_im [4];
+  logic [31:0]  square_sum [4];
 
   logic         power_valid;
   logic         power_first;
@@ -70,16 +70,43 @@ module srsc_power (
     logic [5:0]         tap;
     logic [5:0]         offset;
 
+    logic [31:0]        row_re [16];
+    logic [31:0]        row_im [16];
+    logic [31:0]        magnitude;
+
     assign tap_re = tap_data[32*q +: 16];
     assign tap_im = tap_data[32*q+16 +: 16];
+
+    // Folded square: bit i alone at 2^(2i), each pair i < j once at 2^(i+j+1). The pairs with the
+    // sign bit weigh -2^(i+16), so their row is inverted and the constant 2^31 + 2^16 added.
+    for (genvar i = 0; i < 16; i++) begin : diagonal
+      assign row_re[0][2*i] = tap_re[i];
+      assign row_re[0][2*i+1] = 1'b0;
+      assign row_im[0][2*i] = tap_im[i];
+      assign row_im[0][2*i+1] = 1'b0;
+    end
+
+    for (genvar i = 0; i < 14; i++) begin : pairs
+      assign row_re[i+1] = 32'(tap_re[14:i+1] & {(14-i){tap_re[i]}}) << (2*i + 2);
+      assign row_im[i+1] = 32'(tap_im[14:i+1] & {(14-i){tap_im[i]}}) << (2*i + 2);
+    end
+
+    assign row_re[15] = {1'b0, ~(tap_re[14:0] & {15{tap_re[15]}}), 16'd0};
+    assign row_im[15] = {1'b0, ~(tap_im[14:0] & {15{tap_im[15]}}), 16'd0};
+
+    // Both constants together, modulo 2^32
+    always_comb begin
+      magnitude = 32'h0002_0000;
+      for (int row = 0; row < 16; row++)
+        magnitude = magnitude + row_re[row] + row_im[row];
+    end
 
     // Tap 4*bitrev(pos) + q; the window wraps past tap 63
     assign tap = {tap_pos[0], tap_pos[1], tap_pos[2], tap_pos[3], 2'(q)};
     assign offset = tap - window_start;
 
     always_ff @(posedge clk) begin
-      square_re[q] <= tap_re * tap_re;
-      square_im[q] <= tap_im * tap_im;
+      square_sum[q] <= magnitude;
       square_member[q] <= {1'b0, offset} < (7'd1 << window_log2);
     end
   end
@@ -106,7 +133,7 @@ module srsc_power (
   // Powers and candidates
   for (genvar q = 0; q < 4; q++) begin : power_lane
     always_ff @(posedge clk)
-      power[q] <= square_re[q] + square_im[q];
+      power[q] <= square_sum[q];
 
     assign cand_power[32*q +: 32] = power[q];
     assign cand_bin[11*q +: 11] = {power_beam, power_tap, 2'(q)};
