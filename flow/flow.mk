@@ -1,0 +1,109 @@
+# Sorrel-SRSC physical design: OpenROAD-flow-scripts stages driven by make.
+# Each stage runs again only when the content of its inputs has changed: its
+# stamp holds a hash of those files, of the stage before and of the settings
+# given on the command line.
+#
+#   make synth floorplan global_place place cts route finish
+#   make flow-ci    through global placement, then the flow's checks
+#   make early      early sign-off of the placed design
+#   make floorplan-check flow-image flow-units flow-timing
+
+FLOW_WORK    ?= build/flow
+FLOW_VARIANT ?= base
+FLOW_ARGS    ?=
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/srsc/$(FLOW_VARIANT)
+FLOW_STAMPS   = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin; SDF and ICG cells are placed by our own scripts.
+# Synthesis maps to RVT and LVT only, and SLVT comes in by repair, on the
+# critical paths alone, which keeps it well under its share of the cells.
+FLOW_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 $(FLOW_ARGS)
+
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Inputs of each stage, beside the stage before it
+FLOW_SYNTH_INPUTS      = flow/config.mk flow/synth.mk design.json $(FLOW_RTL) constraints/srsc_flow.sdc
+FLOW_FLOORPLAN_INPUTS  = flow/floorplan.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOW_GLOBAL_INPUTS     = flow/place.mk flow/scan_stitch.tcl
+FLOW_PLACE_INPUTS      = flow/place.mk flow/place_repair.tcl
+FLOW_CTS_INPUTS        = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/srsc_flow.sdc
+FLOW_ROUTE_INPUTS      = flow/route.mk
+FLOW_FINISH_INPUTS     = flow/route.mk flow/layer_rc.tcl
+
+# $(1) stage, $(2) stage before, $(3) input files, $(4) ORFS steps, $(5) cells not to use
+define flow_stage
+.PHONY: $(1)
+$(1): $(2)
+	@mkdir -p $(FLOW_STAMPS)
+	@cat $(3) > /dev/null || exit 1; \
+	hash=$$$$( { cat $(if $(2),$(FLOW_STAMPS)/$(2).hash) $(3); echo '$(5) $(FLOW_ARGS)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(FLOW_STAMPS)/$(1).hash ] && [ "$$$$(cat $(FLOW_STAMPS)/$(1).hash)" = "$$$$hash" ]; then \
+	  echo "flow: $(1) is up to date"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1).hash && $(ORFS) DONT_USE_CELLS='$(5)' $(4) && echo $$$$hash > $(FLOW_STAMPS)/$(1).hash; \
+	fi
+endef
+
+$(eval $(call flow_stage,synth,,$(FLOW_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_SYNTH_DONT_USE)))
+$(eval $(call flow_stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),do-floorplan,$(FLOW_DONT_USE)))
+$(eval $(call flow_stage,global_place,floorplan,$(FLOW_GLOBAL_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_DONT_USE)))
+$(eval $(call flow_stage,place,global_place,$(FLOW_PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_DONT_USE)))
+$(eval $(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),do-cts,$(FLOW_DONT_USE)))
+$(eval $(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),do-route,$(FLOW_DONT_USE)))
+$(eval $(call flow_stage,finish,route,$(FLOW_FINISH_INPUTS),do-finish do-gds,$(FLOW_DONT_USE)))
+
+# CI: through global placement, then the flow's checks: unconstrained endpoints
+# under the flow's SDC, constraints that match nothing in any SDC, macros and
+# supplies
+.PHONY: flow-ci flow-check
+flow-ci: global_place
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-check FLOW_CHECK_ODB=3_3_place_gp.odb FLOW_CHECK_GRID_ONLY=1
+
+FLOW_CHECK_ODB ?= 3_place.odb
+FLOW_CHECK_GRID_ONLY ?= 0
+FLOW_CHECK = $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/check_ci.tcl SRSC_CHECK_ODB=$(FLOW_CHECK_ODB) SRSC_CHECK_GRID_ONLY=$(FLOW_CHECK_GRID_ONLY)
+flow-check:
+	$(FLOW_CHECK) RUN_LOG_NAME_STEM=check_flow SRSC_CHECK_SDC=$(CURDIR)/constraints/srsc_flow.sdc SRSC_CHECK_ENDPOINTS=1
+	$(FLOW_CHECK) RUN_LOG_NAME_STEM=check_func SRSC_CHECK_SDC=$(CURDIR)/constraints/srsc_func.sdc SRSC_CHECK_ENDPOINTS=0
+	$(FLOW_CHECK) RUN_LOG_NAME_STEM=check_shift SRSC_CHECK_SDC=$(CURDIR)/constraints/srsc_shift.sdc SRSC_CHECK_ENDPOINTS=0
+
+# Early sign-off of the placed design
+EARLY_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: early flow-image
+early:
+	signoff run signoff/srsc.toml --early $(EARLY_ODB) --out $(FLOW_WORK)/early
+
+# Floorplan and scan targets of the placed design
+.PHONY: floorplan-check
+floorplan-check:
+	SRSC_RESULTS=$(FLOW_RESULTS) SRSC_ODB=$(FLOW_RESULTS)/$(FLOW_CHECK_ODB) SRSC_CONFIG=flow/config.mk SRSC_MACROS=flow/macros.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Picture of a placed database, its cells coloured by unit
+FLOW_IMAGE_ODB ?= 3_place.odb
+FLOW_LEF = $(FLOW_HOME)/platforms/asap7/lef
+flow-image:
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_IMAGE_ODB).def
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_RESULTS)/$(FLOW_IMAGE_ODB).def $(FLOW_RESULTS)/$(basename $(FLOW_IMAGE_ODB)).png \
+	  $(FLOW_LEF)/asap7_tech_1x_201209.lef $(FLOW_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(FLOW_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_LEF)/fakeram_256x128.lef
+
+# Cells and area of each unit, from a quick hierarchical synthesis
+.PHONY: flow-units
+flow-units:
+	UNIT_CELLS_OUT=$(FLOW_WORK)/unit_cells.txt yosys -c flow/unit_cells.tcl
+
+# Timing of a database under one SDC: WNS and TNS at both corners, worst paths
+FLOW_TIMING_ODB ?= 3_place.odb
+FLOW_TIMING_SDC ?= constraints/srsc_flow.sdc
+.PHONY: flow-timing
+flow-timing:
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(basename $(FLOW_TIMING_ODB)) \
+	  SRSC_TIMING_ODB=$(FLOW_TIMING_ODB) SRSC_TIMING_SDC=$(CURDIR)/$(FLOW_TIMING_SDC)

@@ -1,0 +1,5 @@
+# Setup repair of the placed design against ideal clocks, ahead of legalization.
+# It works on the worst path and a tenth of the failing endpoints; the full
+# repair comes after the clock tree, against the propagated clock.
+estimate_parasitics -placement
+repair_timing_helper -setup -repair_tns 10
