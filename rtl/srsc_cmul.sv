@@ -1,7 +1,9 @@
 // Complex multiply by a Q1.14 twiddle, three register stages, rounded once.
 // Three products are enough: common = wr*(ar + ai), then re = common - ai*(wr + wi) and
-// im = common + ar*(wi - wr). The operand and twiddle sums are formed ahead of the first register,
-// the products in the second stage, and the exact sums and the rounding by 14 bits in the last.
+// im = common + ar*(wi - wr). The operand and twiddle sums are formed ahead of the first register.
+// Each product is taken as two half products, by the low (unsigned) byte and the high (signed) part
+// of its twiddle term, because a whole product does not fit one cycle at the slow corner. The last
+// stage adds the half products and the rounding constant exactly, then shifts by 14.
 module srsc_cmul #(
   parameter int DATA_W = 19
 ) (
@@ -24,9 +26,12 @@ module srsc_cmul #(
   logic signed [15:0]       weight_re;
   logic signed [16:0]       weight_difference;
   logic signed [16:0]       weight_sum;
-  logic signed [SUM_W-1:0]  common;
-  logic signed [SUM_W-1:0]  cross_re;
-  logic signed [SUM_W-1:0]  cross_im;
+  logic signed [SUM_W-1:0]  common_low;
+  logic signed [SUM_W-1:0]  common_high;
+  logic signed [SUM_W-1:0]  cross_re_low;
+  logic signed [SUM_W-1:0]  cross_re_high;
+  logic signed [SUM_W-1:0]  cross_im_low;
+  logic signed [SUM_W-1:0]  cross_im_high;
   logic signed [SUM_W-1:0]  sum_re;
   logic signed [SUM_W-1:0]  sum_im;
 
@@ -40,16 +45,19 @@ module srsc_cmul #(
     weight_sum <= 17'(twiddle_re) + 17'(twiddle_im);
   end
 
-  // Products
+  // Half products
   always_ff @(posedge clk) begin
-    common <= SUM_W'(operand_sum * weight_re);
-    cross_im <= SUM_W'(operand_re * weight_difference);
-    cross_re <= SUM_W'(operand_im * weight_sum);
+    common_low <= SUM_W'(operand_sum * $signed({1'b0, weight_re[7:0]}));
+    common_high <= SUM_W'(operand_sum * $signed(weight_re[15:8])) <<< 8;
+    cross_im_low <= SUM_W'(operand_re * $signed({1'b0, weight_difference[7:0]}));
+    cross_im_high <= SUM_W'(operand_re * $signed(weight_difference[16:8])) <<< 8;
+    cross_re_low <= SUM_W'(operand_im * $signed({1'b0, weight_sum[7:0]}));
+    cross_re_high <= SUM_W'(operand_im * $signed(weight_sum[16:8])) <<< 8;
   end
 
   // Exact sums, then one rounding by 14 bits
-  assign sum_re = common - cross_re + HALF;
-  assign sum_im = common + cross_im + HALF;
+  assign sum_re = common_high + common_low - cross_re_high - cross_re_low + HALF;
+  assign sum_im = common_high + common_low + cross_im_high + cross_im_low + HALF;
 
   always_ff @(posedge clk) begin
     out_re <= sum_re[SUM_W-1:14];
