@@ -9,7 +9,7 @@ cycle, applies framing and reset, and schedules each report at the fixed latency
 import math
 
 # Fixed latency of the specification, from a matrix's last input beat to its header
-LATENCY = 1083
+LATENCY = 1084
 
 BEATS_PER_MATRIX = 1024
 FREQUENCIES = 64

@@ -6,7 +6,7 @@
 // next input line (rst_n included) is applied right after.
 module srsc_tb;
 
-  localparam int LATENCY = 1083;
+  localparam int LATENCY = 1084;
 
   localparam int MAX_INPUT_LINES = 1 << 18;
   localparam int MAX_OUTPUT_BEATS = 1 << 14;
