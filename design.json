@@ -27,7 +27,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=settings", "+test=ties", "+test=gaps", "+test=framing",
-                 "+test=reset", "+test=rounding", "+test=random"]
+                 "+test=reset", "+test=rounding", "+test=random", "+test=sensitivity",
+                 "+test=flush_reset"]
   },
   "spec": "doc/specification.rst",
   "model": "model/srsc_model.py",

@@ -3,6 +3,7 @@
 
 import argparse
 import cmath
+import functools
 import math
 import os
 import random
@@ -568,8 +569,394 @@ def case_random():
     return result
 
 
+# Case 9: settings sensitivity and internal rounding boundaries
+
+SETTINGS_BITS = (("factor", 8), ("window_start", 6), ("window_log2", 3), ("topk", 5),
+                 ("spatial_shift", 3), ("delay_shift", 3))
+SETTINGS_LIMITS = {"factor": 255, "window_start": 63, "window_log2": 5, "topk": 31,
+                   "spatial_shift": 4, "delay_shift": 6}
+
+HALF_LSB = 8192
+PRODUCT_MODULUS = 16384
+
+
+def integer_paths(specs):
+    """Paths on exact beam directions and delays: (amplitude, phase turns, kh, kv, delay)."""
+    paths = []
+    for amplitude, turns, horizontal, vertical, delay in specs:
+        gain = cmath.rect(amplitude, 2 * math.pi * turns)
+        paths.append(Path(gain, float(horizontal), float(vertical), float(delay), 0.5 + 0.3j))
+    return paths
+
+
+def settings_flips(beats, settings):
+    """Fields and bits whose single-bit flip changes the report, within the field's range."""
+    reference = model.process_matrix(beats, settings).beats
+    sensitive = set()
+    for field, width in SETTINGS_BITS:
+        for bit in range(width):
+            value = getattr(settings, field) ^ (1 << bit)
+            if value > SETTINGS_LIMITS[field]:
+                continue
+            if model.process_matrix(beats, settings.copy(**{field: value})).beats != reference:
+                sensitive.add((field, bit))
+    return sensitive
+
+
+def threshold_matrix(rng):
+    """A strong path on a noise-window tap above 31 and weaker ones on candidate taps."""
+    paths = integer_paths([(100.0, 0.1, 3, 0, 40), (8.0, 0.3, 9, 1, 5),
+                           (5.0, 0.7, 14, 0, 12), (3.0, 0.9, 1, 1, 20)])
+    return beats_of(channel_matrix(rng, paths, 0.0))
+
+
+def window_matrix(rng):
+    """One noise-window tap (45) holds nearly all the window power; one candidate sits just under the
+    threshold, so that any other window, shorter or longer, lets it through."""
+    paths = integer_paths([(64.0, 0.2, 6, 0, 45), (16.0, 0.6, 11, 1, 7), (6.9, 0.4, 2, 0, 18)])
+    return beats_of(channel_matrix(rng, paths, 0.0))
+
+
+def designed_matrix(columns):
+    """Beams 2c and 2c + 8 (kv, pol) carry exactly columns[(pol, kv, c)] at a spatial shift of 3.
+
+    Ports h = 0, 2, 4, 6 see only exact twiddles on even beams, so eight sources per polarization set
+    eight beam columns through an invertible transform of gain 8."""
+    matrix = []
+    for f in range(model.FREQUENCIES):
+        row = [(0, 0)] * model.PORTS
+        for pol in range(2):
+            for v in range(2):
+                for index in range(4):
+                    value = (0, 0)
+                    for kv in range(2):
+                        for c in range(4):
+                            sample = columns.get((pol, kv, c), [(0, 0)] * 64)[f]
+                            if (v * kv) % 2:
+                                sample = (-sample[0], -sample[1])
+                            value = model.cadd(value, model.jpow(sample, index * c))
+                    row[2 * index + 8 * v + 16 * pol] = value
+        matrix.append(row)
+    return matrix
+
+
+def designed_beams(pol, kv, c):
+    return [2 * c + 16 * kv + 32 * pol, 2 * c + 8 + 16 * kv + 32 * pol]
+
+
+def exact_part(z, w, part):
+    product = model.cmul_exact(z, w)
+    return product[part]
+
+
+def congruence_solutions(coefficients, residue, count=64):
+    """Small (x, y) with x * first + y * second congruent to residue mod 2^14, smallest first.
+
+    At the diagonal twiddles (first = +-second) a sum at the boundary needs |x - y| of 8192."""
+    first, second = coefficients
+    if first % 2 == 0:
+        return [(y, x) for x, y in congruence_solutions((second, first), residue, count)]
+    inverse = pow(first % PRODUCT_MODULUS, -1, PRODUCT_MODULUS)
+    found = []
+    for y in range(-4200, 4201):
+        x = ((residue - y * second) * inverse) % PRODUCT_MODULUS
+        for candidate in (x, x - PRODUCT_MODULUS):
+            if abs(candidate) <= 4200:
+                found.append((candidate, y))
+    found.sort(key=lambda point: (max(abs(point[0]), abs(point[1])), point))
+    return found[:count]
+
+
+@functools.lru_cache(maxsize=None)
+def twiddle_solutions(w, part, residue):
+    """z whose exact product z * w has its real or imaginary part congruent to residue."""
+    if part == 0:
+        return congruence_solutions((w[0], -w[1]), residue)
+    return congruence_solutions((w[1], w[0]), residue)
+
+
+def rotation_preimage(d, w, base):
+    """a congruent to base mod 4 with cmul14(a, w) == d, or None."""
+    guess = (round((d[0] * w[0] + d[1] * w[1]) / 16384), round((d[1] * w[0] - d[0] * w[1]) / 16384))
+    for dx in range(-4, 5):
+        for dy in range(-4, 5):
+            a = (guess[0] + dx, guess[1] + dy)
+            if (a[0] - base[0]) % 4 or (a[1] - base[1]) % 4:
+                continue
+            if model.cmul14(a, w) == d:
+                return a
+    return None
+
+
+# Sum of |I| + |Q| over a beam column bounds every tap of its IDFT at a delay shift of 0
+COLUMN_BUDGET = 24000
+PORT_BUDGET = 30000
+
+
+def column_load(column):
+    return sum(abs(value[0]) + abs(value[1]) for value in column)
+
+
+def boundary_targets():
+    targets = []
+    for q in range(1, 4):
+        for k in range(1, 16):
+            if (k * q) % 16 == 0:
+                continue
+            for part in range(2):
+                for residue in (HALF_LSB, HALF_LSB - 1):
+                    targets.append(("w64", q, k * q, part, residue))
+    for q in range(4):
+        for exponent in (1, 2, 3, 6, 9):
+            for part in range(2):
+                for residue in (HALF_LSB, HALF_LSB - 1):
+                    targets.append(("w16", q, exponent, part, residue))
+    return targets
+
+
+def w64_column(open_targets, ks, column):
+    """One W64 boundary per frequency k, from the sample y[k] alone, which every lane sees as a_q[k]."""
+    for k in ks:
+        for target in list(open_targets):
+            stage, q, exponent, part, residue = target
+            if stage != "w64" or exponent != k * q:
+                continue
+            value = twiddle_solutions(model.WI[k * q], part, residue)[0]
+            trial = list(column)
+            trial[k] = value
+            if column_load(trial) > COLUMN_BUDGET:
+                continue
+            column[k] = value
+            open_targets.remove(target)
+            break
+    return column
+
+
+def w16_column(open_targets):
+    """W16 boundaries at k3 = 1, 2 and 3, one per lane.
+
+    y[k3] sets a_q[k3] of every lane, and so d of lane 0 exactly. A pattern u * j^(-jq) over
+    y[k3 + 16j] then adds 4u to a_q[k3] of lane q alone, so the lanes are solved one by one."""
+    column = [(0, 0)] * model.FREQUENCIES
+
+    def candidates(lane, k3):
+        for target in open_targets:
+            stage, q, exponent, part, residue = target
+            if stage == "w16" and q == lane and exponent % k3 == 0 and exponent // k3 in (1, 2, 3):
+                yield target
+
+    for k3 in range(1, 4):
+        base = (0, 0)
+        for target in list(candidates(0, k3)):
+            value = twiddle_solutions(model.WI[4 * target[2]], target[3], target[4])[0]
+            trial = list(column)
+            trial[k3] = value
+            if column_load(trial) <= COLUMN_BUDGET:
+                base = value
+                column = trial
+                open_targets.remove(target)
+                break
+
+        for lane in range(1, 4):
+            for target in list(candidates(lane, k3)):
+                _, _, exponent, part, residue = target
+                trial = None
+                for d in twiddle_solutions(model.WI[4 * exponent], part, residue):
+                    a = rotation_preimage(d, model.WI[k3 * lane], base)
+                    if a is None:
+                        continue
+                    offset = ((a[0] - base[0]) // 4, (a[1] - base[1]) // 4)
+                    trial = list(column)
+                    for j in range(4):
+                        trial[k3 + 16 * j] = model.cadd(trial[k3 + 16 * j], model.jpow(offset, -j * lane))
+                    break
+                if trial is not None and column_load(trial) <= COLUMN_BUDGET:
+                    column = trial
+                    open_targets.remove(target)
+                    break
+    return column
+
+
+def boundary_matrices():
+    """Beam columns that put every boundary target on some exact sum, packed into designed matrices."""
+    open_targets = boundary_targets()
+    columns = []
+    while open_targets:
+        before = len(open_targets)
+        column = w16_column(open_targets)
+        # k = 4, 8, 12 feed only k3 = 0 of the W16 stage, so they carry W64 boundaries here too
+        column = w64_column(open_targets, (4, 8, 12), column)
+        if column_load(column) == 0:
+            column = w64_column(open_targets, range(1, 16), column)
+        assert len(open_targets) < before, "no column takes %s" % open_targets[:4]
+        columns.append(column)
+
+    # Port samples are sums of the eight columns of a polarization, so their loads must fit 16 bits
+    places = [(pol, kv, c) for pol in range(2) for kv in range(2) for c in range(4)]
+    matrices = []
+    for column in columns:
+        for chosen in matrices:
+            loads = port_loads(chosen)
+            free = [place for place in places if place not in chosen and all(
+                loads[place[0]][f] + abs(value[0]) + abs(value[1]) <= PORT_BUDGET
+                for f, value in enumerate(column))]
+            if free:
+                chosen[free[0]] = column
+                break
+        else:
+            matrices.append({places[0]: column})
+    return [(designed_matrix(chosen), chosen) for chosen in matrices]
+
+
+def port_loads(chosen):
+    loads = [[0] * model.FREQUENCIES for _ in range(2)]
+    for (pol, _, _), column in chosen.items():
+        for f, value in enumerate(column):
+            loads[pol][f] += abs(value[0]) + abs(value[1])
+    return loads
+
+
+class BoundaryProbe:
+    """Records the boundary hits of one beam's exact sums; can move one of them by one LSB."""
+
+    def __init__(self, change_at=None, change_by=0):
+        self.calls = 0
+        self.hits = []
+        self.change_at = change_at
+        self.change_by = change_by
+
+    def __call__(self, stage, lane, exponent, part, value):
+        index = self.calls
+        self.calls += 1
+        residue = value % PRODUCT_MODULUS
+        if residue in (HALF_LSB, HALF_LSB - 1):
+            self.hits.append(((stage, lane, exponent, part, residue), index))
+        if index == self.change_at:
+            return value + self.change_by
+        return value
+
+
+def boundary_coverage(beats, report, designed):
+    """Boundary targets hit in a matrix's beams whose one-LSB change shows in the total power."""
+    shift = report.settings.delay_shift
+    matrix = model.beats_to_matrix(beats)
+    spatial = [model.spatial_dft(matrix[f], report.settings.spatial_shift) for f in range(model.FREQUENCIES)]
+    for place, column in designed.items():
+        for beam in designed_beams(*place):
+            assert [spatial[f][beam] for f in range(model.FREQUENCIES)] == column
+    reached = {}
+    for beam in range(model.BEAMS):
+        column = [spatial[f][beam] for f in range(model.FREQUENCIES)]
+        probe = BoundaryProbe()
+        taps = model.delay_idft(column, shift, None, probe)
+        assert taps == report.result.beams[beam]
+        for target, index in probe.hits:
+            if target in reached:
+                continue
+            # Rounding turns at the boundary, so a sum there moves down and one below it moves up
+            change = -1 if target[4] == HALF_LSB else 1
+            changed = model.delay_idft(column, shift, None, BoundaryProbe(index, change))
+            before = sum(model.bin_power(tap) for tap in taps)
+            after = sum(model.bin_power(tap) for tap in changed)
+            if before != after:
+                reached[target] = beam
+    return reached
+
+
+def case_sensitivity():
+    """Reports that depend on every settings bit in both corner-turn sets, then beams whose exact
+    twiddle sums sit on and just below the rounding boundary at every exponent of both stages."""
+    builder = CaseBuilder("sensitivity", 909)
+    rng = builder.rng
+
+    threshold_settings = settings_word(topk=10, start=40, log2=0, factor=0, spatial=0, delay=2)
+    window_settings = settings_word(topk=4, start=45, log2=0, factor=16, spatial=1, delay=1)
+    boundary_settings = settings_word(topk=16, start=48, log2=4, factor=0, spatial=3, delay=0)
+
+    threshold_beats = threshold_matrix(rng)
+    window_beats = window_matrix(rng)
+    boundary = boundary_matrices()
+
+    # Tags alternate with every kept matrix from set A after reset, so each pair covers both sets
+    kept = [threshold_beats, threshold_beats, window_beats, window_beats]
+    kept += [beats_of(matrix) for matrix, _ in boundary]
+
+    start(builder, threshold_settings)
+    builder.matrix(kept[0])
+    builder.matrix(kept[1], {600: [("settings", window_settings)]})
+    builder.matrix(kept[2])
+    builder.matrix(kept[3], {600: [("settings", boundary_settings)]})
+    for beats in kept[4:]:
+        builder.matrix(beats)
+
+    result = CaseResult(builder)
+    reports = result.sent()
+    assert len(reports) == len(kept)
+    assert not result.events("discard") and not result.events("drop")
+
+    # Every bit of every field, in both sets
+    wanted = {(field, bit) for field, width in SETTINGS_BITS for bit in range(width)}
+    for tag in range(2):
+        covered = set()
+        for index in range(tag, 4, 2):
+            covered |= settings_flips(kept[index], reports[index].settings)
+        missing = wanted - covered
+        assert not missing, "set %s: no report depends on %s" % ("AB"[tag], sorted(missing))
+
+    # Boundaries of both twiddle stages, at a delay shift of 0 with nothing saturated
+    reached = {}
+    for beats, report, (_, designed) in zip(kept[4:], reports[4:], boundary):
+        assert report.settings.delay_shift == 0
+        assert not [key for key in report.result.stats.counts if "_sat_" in key], report.result.stats.counts
+        for target, beam in boundary_coverage(beats, report, designed).items():
+            reached.setdefault(target, beam)
+    missing = [target for target in boundary_targets() if target not in reached]
+    assert not missing, "boundaries not reached or not visible: %s" % missing[:8]
+    builder.notes.append("boundary matrices %d, boundary targets %d, all visible in the total power" % (
+        len(boundary), len(reached)))
+    return result
+
+
+# Case 10: reset while the last beam of a matrix is in the back end
+
+# rst_n low in line T + offset loses a header due in cycle T + LATENCY when offset + 2 < LATENCY
+FLUSH_RESET_OFFSETS = range(model.LATENCY - 42, model.LATENCY - 2)
+
+
+def case_flush_reset():
+    """A one-line reset in each of the 40 lines before a header is due, each followed at once by a matrix.
+
+    The reset cuts the report in the making and must leave nothing of it in the pipeline, so the
+    next matrix, and only its report, comes out at the fixed latency."""
+    builder = CaseBuilder("flush_reset", 1010)
+    rng = builder.rng
+
+    def user_beats():
+        return beats_of(channel_matrix(rng, random_paths(rng, 3, 4000.0), 600.0))
+
+    start(builder, settings_word(topk=4, factor=0x20))
+    last = builder.matrix(user_beats())
+    for offset in FLUSH_RESET_OFFSETS:
+        builder.idle(last + offset - builder.next_line)
+        builder.reset(1)
+        builder.idle(4)
+        last = builder.matrix(user_beats())
+
+    result = CaseResult(builder)
+    reports = result.sent()
+    assert len(reports) == 1 and reports[0].last_input == last
+    assert all(report.beats_sent == 0 for report in result.reports[:-1])
+    # The first reset is the one at the start of the case
+    resets = result.events("reset")[1:]
+    completes = result.events("complete")
+    assert len(resets) == len(FLUSH_RESET_OFFSETS)
+    assert [reset - complete for reset, complete in zip(resets, completes)] == list(FLUSH_RESET_OFFSETS)
+    return result
+
+
 CASES = [case_workload, case_settings, case_ties, case_gaps, case_framing, case_reset,
-         case_rounding, case_random]
+         case_rounding, case_random, case_sensitivity,
+         case_flush_reset]
 
 
 def main():

@@ -238,8 +238,21 @@ def spatial_dft(ports, shift, stats=None):
 
 # Delay IDFT, staged formula
 
-def delay_idft(column, shift, stats=None):
-    """One beam: 64 frequency samples -> 64 taps, indexed by tap."""
+def probed_cmul14(z, w, probe, stage, lane, exponent):
+    """cmul14 that shows each exact sum to probe(stage, lane, exponent, part, value) before rounding.
+
+    probe returns the value to round, which lets a search check that one LSB there reaches the output."""
+    product = cmul_exact(z, w)
+    if probe is not None:
+        product = tuple(probe(stage, lane, exponent, part, product[part]) for part in range(2))
+    return (rs(product[0], 14), rs(product[1], 14))
+
+
+def delay_idft(column, shift, stats=None, probe=None):
+    """One beam: 64 frequency samples -> 64 taps, indexed by tap.
+
+    probe, when given, sees the exact sums of the W64 twiddles (stage "w64", exponent k*q of
+    W64) and of the W16 rotations (stage "w16", exponent k3*(m1 + 2*m2) of W16)."""
     taps = [None] * TAPS
     for q in range(4):
         a = []
@@ -253,7 +266,7 @@ def delay_idft(column, shift, stats=None):
 
         b = []
         for k in range(16):
-            value = cmul14(a[k], WI[k * q])
+            value = probed_cmul14(a[k], WI[k * q], probe, "w64", q, k * q)
             check_width(value[0], 19, "b")
             check_width(value[1], 19, "b")
             b.append(value)
@@ -272,7 +285,7 @@ def delay_idft(column, shift, stats=None):
                     d = cadd(c[k3], jpow(c[4 + k3], 2 * m2 + m1))
                     check_width(d[0], 21, "d")
                     check_width(d[1], 21, "d")
-                    value = cmul14(d, WI[4 * k3 * (m1 + 2 * m2)])
+                    value = probed_cmul14(d, WI[4 * k3 * (m1 + 2 * m2)], probe, "w16", q, k3 * (m1 + 2 * m2))
                     check_width(value[0], 21, "e")
                     check_width(value[1], 21, "e")
                     e.append(value)
