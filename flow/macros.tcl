@@ -35,9 +35,9 @@ if {[array size macros] != 8} {
 # The front end (input framer and spatial DFT) gets its share of the free area
 # west of the row, and the back end the rest: east of the row and the strips
 # above and below it. The share is the front end's fraction of the cell area in
-# the first hierarchical synthesis (flow/unit_cells.tcl at 4 lanes: 4,208 of
-# 18,174 um2).
-set front_share 0.23
+# the hierarchical synthesis of flow/unit_cells.tcl (4 lanes: 4,202 of 14,893
+# um2).
+set front_share 0.28
 set pair_width [expr {2 * $macro_width + $channel}]
 set row_width [expr {4 * $pair_width + 3 * $pair_gap}]
 set free_area [expr {$core_width * $core_height - $macro_area}]

@@ -25,6 +25,9 @@ opt_clean -purge
 
 file mkdir [file dirname $out]
 tee -o $out stat {*}$lib_args
+# Each unit with its submodules; elaboration gives the modules names of the form
+# srsc_power$srsc.u_power
 foreach unit {srsc_in_framer srsc_spatial_dft srsc_corner_turn srsc_delay_idft srsc_power srsc_topk srsc_out_framer} {
-  tee -a $out stat {*}$lib_args -top $unit
+  set module [lindex [tee -q -s result.string select -list-mod "$unit*"] 0]
+  tee -a $out stat {*}$lib_args -top $module
 }
