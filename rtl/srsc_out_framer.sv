@@ -50,6 +50,10 @@ module srsc_out_framer
 
   assign settings = list_tag ? backend_settings1 : backend_settings0;
 
+  logic [7:0] factor;
+
+  assign factor = settings.factor;
+
   // Threshold = floor times factor, over two stages. The eight partial products are reduced
   // in carry-save form in the first, and only the second propagates a carry, because an
   // array multiplier with the floor's shift in front of it would not fit in one cycle.
@@ -73,7 +77,7 @@ module srsc_out_framer
     noise_floor = FLOOR_W'(window_power >> (4'd6 + {1'b0, settings.window_log2}));
 
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      partial[bit_index] = settings.factor[bit_index] ? THRESHOLD_W'(noise_floor) << bit_index : '0;
+      partial[bit_index] = factor[bit_index] ? THRESHOLD_W'(noise_floor) << bit_index : '0;
     end
 
     // 8 to 6

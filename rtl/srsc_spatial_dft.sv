@@ -62,6 +62,7 @@ module srsc_spatial_dft
   logic         process_half;
   logic [3:0]   process_group;
   logic [63:0]  process_data [16];
+  settings_t    process_settings;
   logic         process_pol;
   logic         process_kv;
 
@@ -174,7 +175,11 @@ module srsc_spatial_dft
   end
 
   // Stage 1: vertical butterfly u[h] = x[h, v=0] +/- x[h, v=1] of one polarization
-  assign process_data = buffer_data[process_half];
+  always_comb
+    for (int slot = 0; slot < 16; slot++)
+      process_data[slot] = buffer_data[process_half][slot];
+
+  assign process_settings = half_settings[process_half];
   assign process_pol = process_group[3];
   assign process_kv = process_group[2];
 
@@ -188,7 +193,7 @@ module srsc_spatial_dft
   always_ff @(posedge clk) begin
     stage1_half <= process_half;
     stage1_group <= process_group;
-    stage1_shift <= half_settings[process_half].spatial_shift + 3'd1;
+    stage1_shift <= process_settings.spatial_shift + 3'd1;
 
     for (int h = 0; h < 8; h++) begin
       logic [31:0] upper;

@@ -91,7 +91,8 @@ module srsc_topk
         held_bin[lane] <= cand_bin[lane*BIN_W +: BIN_W];
         held_iq[lane] <= cand_iq[lane*IQ_W +: IQ_W];
       end
-      held_rank <= next_rank;
+      for (int lane = 0; lane < LANES; lane++)
+        held_rank[lane] <= next_rank[lane];
       held_first <= cand_first;
       held_last <= cand_last;
       held_tag <= cand_tag;
@@ -214,9 +215,11 @@ module srsc_topk
   // The tag is written with every group, so list_tag holds the matrix's tag from its first
   // write on; the output framer reads it in the cycle before list_valid.
   always_ff @(posedge list_clk) begin
-    entry_power <= next_power;
-    entry_bin <= next_bin;
-    entry_iq <= next_iq;
+    for (int position = 0; position < LIST_DEPTH; position++) begin
+      entry_power[position] <= next_power[position];
+      entry_bin[position] <= next_bin[position];
+      entry_iq[position] <= next_iq[position];
+    end
     entry_valid <= next_valid;
     entry_tag <= held_tag;
   end
