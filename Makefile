@@ -31,3 +31,9 @@ ci:
 	scripts/ci.sh
 
 -include flow/flow.mk
+
+# Vt mix of a database (default: the placed one)
+VT_ODB ?= build/flow/results/asap7/srsc/base/3_place.odb
+.PHONY: vt-mix
+vt-mix:
+	SRSC_ODB=$(VT_ODB) openroad -no_splash -exit scripts/vt_mix.tcl
