@@ -6,7 +6,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 They worked concrete cases through it step by step (ordinary operation, limits, errors and mode changes, area, pins, timing and power budgets) and reported only faults that they could show with a failing case.
 A second reading of the plan gave R13 to R15.
 Every finding has been fixed in the specification, and each is covered by the test case or run in its last column.
-The cases are those of the specification's verification section (workload, settings, ties, gaps, framing, reset, rounding, random).
+The cases are those of the specification's verification section (workload, settings, ties, gaps, framing, reset, rounding, random, sensitivity, flush_reset).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ The cases are those of the specification's verification section (workload, setti
      - A rule that scales the lane count to the cell target can pick 3 lanes, which 64 points and a four-bank read cannot use
      - Serious
      - ``LANES`` is 4 or 2, whichever comes nearer 52,000 cells as placed, and the 2-lane mapping is specified
-     - First synthesis and placement record in runs/
+     - Run r03: the rule picks 2 lanes at the measured count, which the locked throughput and latency limits do not allow, so the design stays at 4 and the conflict is open
    * - R5
      - The stock grid fed at a 50 µm grid of points drops 2.7% under a macro row at about 1.6 W/mm\ :sup:`2`, against a 2% limit
      - Serious
@@ -51,7 +51,7 @@ The cases are those of the specification's verification section (workload, setti
      - The macro row moved 25 µm east leaves the east region at 61 to 70% and the west under 30%, because the back end is twice the front end's area
      - Minor
      - The row sits west of centre, by the area per unit of the first synthesis
-     - First synthesis and placement record in runs/
+     - Run r03 (front end 28% of the cells, row from 84.2 to 270.0 µm)
    * - R8
      - With ``scan_en`` held at 1 in the flow's constraints no edge passes the clock gates, so the shift links of the gated flops get no hold repair, while sign-off times them
      - Minor
@@ -81,12 +81,12 @@ The cases are those of the specification's verification section (workload, setti
      - ``rst_n`` falling just before a clock edge reaches some output flops through the reset tree before the edge and the valid flop after it, so the neighbour sees a valid beat with partly cleared data, and no timing check covers the event
      - Serious
      - Two plain flops follow the synchronizer stages, so the core sees the assertion on a clock edge too and the path is timed
-     - reset, four-state run
+     - reset, flush_reset, four-state run
    * - R14
      - One beam holding a strong tone at a single delay sums four aligned samples in the radix-4 stage to about 80,000, which a 16-bit multiplier input cannot hold, so the tap comes out near half its value while a model with the same widths agrees
      - Serious
      - The IDFT keeps full growth (19-bit data into the W64 multipliers, 21-bit into the W16 ones) and applies the delay shift and the saturation once, at the end
-     - rounding, random
+     - rounding, sensitivity, random
    * - R15
      - The missing-tlast flag is known only at beat 1023, after the matrix's start record has passed the spatial DFT and the corner turn, so its header shows no error, and a repair that reads the flag later takes the next matrix's when it follows at once
      - Minor

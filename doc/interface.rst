@@ -165,8 +165,8 @@ The tap beats come in rank order, by power from the largest down, and among taps
 Stream timing
 =============
 
-The header of a matrix whose beat 1023 is seen in cycle T is sent in cycle T + @LATENCY@, whatever came before or after it on the input.
-Its tap beats follow in cycles T + @LATENCY@ + 1 to T + @LATENCY@ + N.
+The header of a matrix whose beat 1023 is seen in cycle T is sent in cycle T + 1,084, whatever came before or after it on the input.
+Its tap beats follow in cycles T + 1,085 to T + 1,084 + N.
 Two matrices' beats 1023 lie at least 1,024 cycles apart and a report takes at most 17 cycles, so reports never overlap and never wait for each other.
 With the input back to back and no settings beat, the headers come exactly 1,024 cycles apart.
 The output holds nothing back for later input, so the report of the last matrix before an idle period comes at the same latency.

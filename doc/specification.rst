@@ -76,6 +76,11 @@ The first synthesis and placement is made at 4 lanes, and its cell count per uni
 ``LANES`` is then set to whichever of 4 and 2 comes nearer 52,000 cells as placed, where the 2-lane count is estimated by halving the lane-proportional units (spatial DFT, corner-turn channels, delay IDFT, power, top-K inputs).
 The choice and its figures stand in the same run record.
 
+The first placed run (r03) has 146,600 cells after synthesis and 158,096 as placed at 4 lanes, and the lane-proportional units are about 80% of it, so 2 lanes would come to about 97,000 as placed.
+The rule therefore picks 2 lanes.
+At 2 lanes a matrix takes 2,048 cycles and the latency bound becomes 2,240, while the specification's locked limits bind one matrix per 1,024 cycles, 512 matrices per slot and 1,120 cycles of latency, which only 4 lanes meet.
+The design stays at 4 lanes, and the conflict is an open item of the sign-off configuration until the rule or the limits are settled.
+
 At 2 lanes the spatial DFT gives two beams per cycle and the corner turn writes a whole word every second cycle.
 A read takes banks j and j+2 of the read set at once, for frequencies k and k+32, so the delay IDFT becomes a radix-2 stage across the two lanes followed by a 32-point SDF per lane, and the top-K takes two candidates per cycle.
 Every stage then needs 2,048 cycles per matrix and the latency bound becomes 2,240 cycles. Because neither stream has backpressure, the source must then send at most one beat every second cycle on average, with at least 2,048 cycles between the first beats of consecutive matrices.
@@ -318,24 +323,25 @@ Latency and throughput
 ======================
 
 The latency is counted from the cycle T of a matrix's last data beat (beat 1023) to the cycle in which its header is seen.
-It is a constant of the design, the same for every matrix, and the RTL gives @LATENCY@ cycles, against the bound of 1,120.
+It is a constant of the design, the same for every matrix, and the RTL gives 1,084 cycles, against the bound of 1,120.
 The corner turn alone takes 1,024 cycles of it, because no beam can be transformed before its last frequency point has been written.
-The table gives the estimate from which the pipeline was planned.
-It allows one more stage in each of the wider twiddle multipliers that the full growth brings, and the reset synchronizer adds nothing to it.
+The table follows the last beat of a matrix, seen at the port in cycle T, through the pipeline as built.
 
-====================================================================  ==============================
-Step                                                                  Cycles after T (estimate)
-====================================================================  ==============================
-Spatial DFT of the last frequency point, pipeline depth d             d ≈ 5
-16 writes of the last frequency point, read phase starts              d + 16 ≈ 21
-Last read issued                                                      ≈ 1,044
-SRAM, channel register, transport register to the east                ≈ 1,047
-Delay IDFT of the last beam (radix-4 stage, twiddles, 16-point SDF)   ≈ 1,074
-Power, candidate sort, list insertion                                 ≈ 1,079
-Threshold, count, header register                                     ≈ 1,082
-====================================================================  ==============================
+====================================================================  ==================
+Step                                                                  Cycle
+====================================================================  ==================
+Beat 1023 leaves the input framer                                     T + 2
+Spatial DFT, depth 6: the last word of frequency 63 (group 15)        T + 24
+Corner turn: last write on the macro pins, first read on the pins     T + 25, T + 26
+First read data at the delay IDFT                                     T + 28
+Last read data (beam 63, step 15), after 1,024 reads                  T + 1,051
+Delay IDFT, 26 cycles: last tap (beam 63, position 15)                T + 1,077
+Power: last candidate group, then the closed sums                     T + 1,078, T + 1,080
+Top-K: list closed                                                    T + 1,081
+Output framer: threshold, count, header                               T + 1,084
+====================================================================  ==================
 
-That leaves about 38 cycles below the bound, and any stage added after the corner turn is paid from them.
+That leaves 36 cycles below the bound, and any stage added after the corner turn is paid from them.
 
 The SDF delay lines still hold 15 samples of the last beam when the last read is issued, and those leave only while the lines shift.
 The IDFT therefore shifts in every cycle with a read and, after the last read of a phase, until a flush counter loaded with its pipeline depth runs out, taking zeros meanwhile.
@@ -385,7 +391,8 @@ Outline
 The outline is a rectangle twice as wide (west to east) as it is tall, and its area gives 46% starting utilization, counted as in OpenROAD as synthesized standard-cell area plus macro area over the core area.
 One ``fakeram_256x128`` is 16.72 by 84.0 µm, 1,404.48 µm\ :sup:`2`, so the eight macros take 11,236 µm\ :sup:`2`.
 With the planned estimate of 7,500 µm\ :sup:`2` of cells the core is (11,236 + 7,500) / 0.46 ≈ 40,700 µm\ :sup:`2`, about 285 by 143 µm.
-The exact size is derived the same way from the cell area of the first synthesis, and it is recorded in runs/ with that run.
+The exact size is derived the same way from the synthesized cell area by the floorplan script.
+In run r03 the cells take 17,714 µm\ :sup:`2`, so the core is 356.9 by 176.3 µm (62,932 µm\ :sup:`2`) inside a die of 361.26 by 180.63 µm, with a margin of eight rows all round.
 
 Macros and channels
 -------------------
@@ -403,6 +410,7 @@ The spatial DFT and the input framer fill the west region.
 The delay IDFT, power, top-K and output framer fill the east region and the strips above and below the eastern pairs.
 The row's offset is set so that both sides reach about the same local density, from the area per unit of the first synthesis, and the area of each region is recorded with the first floorplan in runs/.
 As an example with the plan's estimate, a third of 7,500 µm\ :sup:`2` west of the row and two thirds east of it and in the strips spread evenly at about 30% when the row starts about 59 µm from the west edge.
+In run r03 the front end is 28% of the cell area and the row runs from 84.2 to 270.0 µm.
 
 Pins
 ----
@@ -522,6 +530,10 @@ It replays every case through Verilator, checks every output beat bit for bit, c
      - Rounding ties and saturation with shifts of 0, and large coherent frequency points that use the IDFT's full growth
    * - random
      - Random samples at three amplitudes and random settings words, bit-exact against the model
+   * - sensitivity
+     - Matrices in both corner-turn sets in which flipping any single bit of F, the window start and length, K and the two shifts changes the report, and beams whose exact twiddle sums in the W64 multipliers and the W16 rotations land on a rounding boundary and one below it, at every exponent, with a delay shift of 0
+   * - flush_reset
+     - A one-cycle reset in each of the 40 cycles before a header is due, each followed at once by a matrix, so that no stale sample of the delay IDFT's side band survives a reset
 
 The workload run prints these figures.
 

@@ -1,0 +1,24 @@
+====
+Runs
+====
+
+One row for each run of the flow that decided something.
+Timing is at the slow corner under the flow's constraints (5% derates, 28 ps setup uncertainty, scan flops and clock gates in), with ideal clocks before the clock tree; hold is at the fast corner before hold repair.
+Areas are standard-cell areas from synthesis; the macros add 11,235.8 um2.
+
+===  ==========  ==========================  ===============  =========  =========  =========  ========  =====  ====================================
+Run  Date        Commit                      Stage reached    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC    Area
+===  ==========  ==========================  ===============  =========  =========  =========  ========  =====  ====================================
+r01  2026-12-20  afd7422 (first full RTL)    floorplan        not timed  not timed  not timed  -         -      157,608 instances, 20,036.6 um2
+r02  2026-12-20  2b44b4a (RTL), f4f78c5      detailed place   -439.7     -692.9     -6.2       -         -      124,276 cells, 16,180.6 um2
+r03  2026-12-20  3937524                     detailed place   -40.4      -7.3       -5.0       -         -      146,600 cells, 17,714.3 um2
+===  ==========  ==========================  ===============  =========  =========  =========  ========  =====  ====================================
+
+No run has reached the clock tree, routing or GDS yet, so overflow and DRC counts do not exist.
+
+Records
+=======
+
+- `r01_first_synthesis.rst`: the first full-size synthesis, three times the planned cell count, and the area cuts that followed.
+- `r02_ripple_adders.rst`: placed timing 440 ps short, traced to ABC's area-oriented mapping of adders and comparators.
+- `r03_placed.rst`: the placed design within 5% of the period, its floorplan, the early sign-off, and the choice of ``LANES``.
