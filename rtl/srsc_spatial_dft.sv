@@ -2,7 +2,7 @@
 // completed by its sixteenth beat, is transformed in the next 16 cycles, one group of four
 // beams per cycle. A group takes the vertical butterfly, then the 8-port horizontal DFT
 // split as 4 by 4 (rotated port pairs, constant twiddle products, a sum of four), and one
-// rounding by 14 plus the spatial shift.
+// rounding by 14 plus the spatial shift, whose half joins the sum of four.
 module srsc_spatial_dft
   import srsc_pkg::*;
 (
@@ -41,6 +41,27 @@ module srsc_spatial_dft
     logic signed [32:0] x;
     x = 33'(value);
     times_11585 = (x <<< 13) + (x <<< 11) + (x <<< 10) + (x <<< 8) + (x <<< 6) + x;
+  endfunction
+
+  // Arithmetic shift by one of eight amounts, one-hot, saturated to 16 bits
+  function automatic logic [15:0] shift_saturate(
+    input logic signed [22:0] value,
+    input logic [7:0]         select
+  );
+    logic [15:0]        window;
+    logic               overflow;
+    logic signed [22:0] upper;
+    window = '0;
+    overflow = 1'b0;
+    for (int amount = 0; amount < 8; amount++) begin
+      upper = value >>> (15 + amount);
+      window |= {16{select[amount]}} & 16'(value >>> amount);
+      overflow |= select[amount] && upper != '0 && upper != '1;
+    end
+    if (overflow)
+      shift_saturate = value[22] ? 16'h8000 : 16'h7fff;
+    else
+      shift_saturate = window;
   endfunction
 
   // Operand of a sum, inverted when negated; the sum adds the negate bit to complete it
@@ -91,11 +112,12 @@ module srsc_spatial_dft
   logic [2:0]          stage4_shift;
   logic signed [32:0]  stage4_re [4][4];
   logic signed [32:0]  stage4_im [4][4];
+  logic signed [35:0]  round_half;
 
   logic                stage5_valid;
   logic                stage5_half;
   logic [3:0]          stage5_group;
-  logic [2:0]          stage5_shift;
+  logic [7:0]          stage5_select;
   logic signed [22:0]  stage5_re [4];
   logic signed [22:0]  stage5_im [4];
 
@@ -351,7 +373,9 @@ module srsc_spatial_dft
     end
   end
 
-  // Stage 5: sum of four, kept from bit 13 up
+  // Stage 5: sum of four and the rounding half, kept from bit 13 up. Rounding by 14 plus the
+  // spatial shift only needs the bits from 13 up: rs(a, 14 + s) = rs(a >>> 13, s + 1), and the
+  // stage shift register holds s + 1, so the half (1 << shift) >> 1 is added at bit 13 here.
   always_ff @(posedge clk) begin
     if (rst)
       stage5_valid <= 1'b0;
@@ -359,42 +383,28 @@ module srsc_spatial_dft
       stage5_valid <= stage4_valid;
   end
 
+  assign round_half = 36'(8'(8'b1 << stage4_shift) >> 1) << 13;
+
   always_ff @(posedge clk) begin
     stage5_half <= stage4_half;
     stage5_group <= stage4_group;
-    stage5_shift <= stage4_shift;
+    stage5_select <= 8'b1 << stage4_shift;
 
     for (int l = 0; l < 4; l++) begin
       logic signed [35:0] sum_re;
       logic signed [35:0] sum_im;
 
-      sum_re = 36'(stage4_re[0][l]) + 36'(stage4_re[1][l]) + 36'(stage4_re[2][l]) + 36'(stage4_re[3][l]);
-      sum_im = 36'(stage4_im[0][l]) + 36'(stage4_im[1][l]) + 36'(stage4_im[2][l]) + 36'(stage4_im[3][l]);
+      sum_re = 36'(stage4_re[0][l]) + 36'(stage4_re[1][l]) + 36'(stage4_re[2][l]) + 36'(stage4_re[3][l]) + round_half;
+      sum_im = 36'(stage4_im[0][l]) + 36'(stage4_im[1][l]) + 36'(stage4_im[2][l]) + 36'(stage4_im[3][l]) + round_half;
       stage5_re[l] <= 23'(sum_re >>> 13);
       stage5_im[l] <= 23'(sum_im >>> 13);
     end
   end
 
-  // Round by 14 plus the spatial shift and saturate. The rounding half sits at bit 13 or
-  // above, so the bits below it never change the result: rs(a, 14 + s) = rs(a >>> 13, s + 1).
+  // Shift and saturate
   for (genvar l = 0; l < 4; l++) begin : g_round
-    srsc_round_sat #(
-      .IN_W    (23),
-      .SHIFT_W (3)
-    ) u_round_re (
-      .value  (stage5_re[l]),
-      .shift  (stage5_shift),
-      .result (rounded[32 * l +: 16])
-    );
-
-    srsc_round_sat #(
-      .IN_W    (23),
-      .SHIFT_W (3)
-    ) u_round_im (
-      .value  (stage5_im[l]),
-      .shift  (stage5_shift),
-      .result (rounded[32 * l + 16 +: 16])
-    );
+    assign rounded[32 * l +: 16] = shift_saturate(stage5_re[l], stage5_select);
+    assign rounded[32 * l + 16 +: 16] = shift_saturate(stage5_im[l], stage5_select);
   end
 
   // Output registers
