@@ -1,7 +1,7 @@
 // Power and noise: I^2 + Q^2 of every tap, the matrix's total and noise-window sums, and the
-// candidates of taps 0 to 31 for the top-K. Each power is one sum of the folded partial products of
-// both squares, registered and then held one more stage, so a candidate group leaves two cycles after
-// its taps. The sums restart with the first group of a matrix and close with the last, one cycle
+// candidates of taps 0 to 31 for the top-K. Each square is one sum of its folded partial products,
+// registered, and the two squares are added in the next stage, so a candidate group leaves two cycles
+// after its taps. The sums restart with the first group of a matrix and close with the last, one cycle
 // later, into held output registers.
 module srsc_power (
   input  logic         clk,
@@ -41,7 +41,8 @@ module srsc_power (
   logic [2:0]   square_tap;
   logic [5:0]   square_beam;
   logic [127:0] square_iq;
-  logic [31:0]  square_sum [4];
+  logic [30:0]  square_re [4];
+  logic [30:0]  square_im [4];
 
   logic         power_valid;
   logic         power_first;
@@ -72,7 +73,8 @@ module srsc_power (
 
     logic [31:0]        row_re [16];
     logic [31:0]        row_im [16];
-    logic [31:0]        magnitude;
+    logic [31:0]        magnitude_re;
+    logic [31:0]        magnitude_im;
 
     assign tap_re = tap_data[32*q +: 16];
     assign tap_im = tap_data[32*q+16 +: 16];
@@ -94,11 +96,14 @@ module srsc_power (
     assign row_re[15] = {1'b0, ~(tap_re[14:0] & {15{tap_re[15]}}), 16'd0};
     assign row_im[15] = {1'b0, ~(tap_im[14:0] & {15{tap_im[15]}}), 16'd0};
 
-    // Both constants together, modulo 2^32
+    // Modulo 2^32, and a square is at most 2^30
     always_comb begin
-      magnitude = 32'h0002_0000;
-      for (int row = 0; row < 16; row++)
-        magnitude = magnitude + row_re[row] + row_im[row];
+      magnitude_re = 32'h8001_0000;
+      magnitude_im = 32'h8001_0000;
+      for (int row = 0; row < 16; row++) begin
+        magnitude_re = magnitude_re + row_re[row];
+        magnitude_im = magnitude_im + row_im[row];
+      end
     end
 
     // Tap 4*bitrev(pos) + q; the window wraps past tap 63
@@ -106,7 +111,8 @@ module srsc_power (
     assign offset = tap - window_start;
 
     always_ff @(posedge clk) begin
-      square_sum[q] <= magnitude;
+      square_re[q] <= magnitude_re[30:0];
+      square_im[q] <= magnitude_im[30:0];
       square_member[q] <= {1'b0, offset} < (7'd1 << window_log2);
     end
   end
@@ -133,7 +139,7 @@ module srsc_power (
   // Powers and candidates
   for (genvar q = 0; q < 4; q++) begin : power_lane
     always_ff @(posedge clk)
-      power[q] <= square_sum[q];
+      power[q] <= 32'(square_re[q]) + 32'(square_im[q]);
 
     assign cand_power[32*q +: 32] = power[q];
     assign cand_bin[11*q +: 11] = {power_beam, power_tap, 2'(q)};
