@@ -12,9 +12,10 @@ Run  Date        Commit                      Stage reached    WNS (ps)   TNS (ns
 r01  2026-12-20  afd7422 (first full RTL)    floorplan        not timed  not timed  not timed  -         -      157,608 instances, 20,036.6 um2
 r02  2026-12-20  2b44b4a (RTL), f4f78c5      detailed place   -439.7     -692.9     -6.2       -         -      124,276 cells, 16,180.6 um2
 r03  2026-12-20  3937524                     detailed place   -40.4      -7.3       -5.0       -         -      146,600 cells, 17,714.3 um2
+r03  2026-12-20  3937524                     clock tree       -142.8     -422.5     not read   -         -      repair stopped after 700 iterations
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  =====  ====================================
 
-No run has reached the clock tree, routing or GDS yet, so overflow and DRC counts do not exist.
+No run has reached routing or GDS yet, so overflow and DRC counts do not exist; the clock-tree row is a trial whose repair was stopped.
 
 Records
 =======
@@ -22,3 +23,4 @@ Records
 - `r01_first_synthesis.rst`: the first full-size synthesis, three times the planned cell count, and the area cuts that followed.
 - `r02_ripple_adders.rst`: placed timing 440 ps short, traced to ABC's area-oriented mapping of adders and comparators.
 - `r03_placed.rst`: the placed design within 5% of the period, its floorplan, the early sign-off, and the choice of ``LANES``.
+- `r03_cts_trial.rst`: the clock tree on r03, with the clock gates on a tree of their own and ``scan_en`` limiting the repair.
