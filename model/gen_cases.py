@@ -415,10 +415,11 @@ def case_framing():
     builder.packet(long_packet, len(long_packet) - 1)
     builder.matrix(user_beats())
 
-    # Missing tlast with a long dropped tail that carries a settings beat
+    # Missing tlast with a long dropped tail that carries a settings beat with tlast, which
+    # must neither end the drop nor be lost
     tail = [rng.getrandbits(64) for _ in range(200)]
     builder.packet(user_beats() + tail, 1023 + len(tail),
-                   {1100: [("settings", settings_word(topk=3, factor=0x18, delay=5))]})
+                   {1100: [("settings_tlast", settings_word(topk=3, factor=0x18, delay=5))]})
     builder.idle(3, junk=True)
     builder.matrix(user_beats())
 
