@@ -47,7 +47,7 @@ tail -n 20 build/ci/flow.log
 if [ $flow_status -eq 0 ]; then
   run early make --no-print-directory early EARLY_ODB=build/flow/results/asap7/srsc/base/3_3_place_gp.odb
   tail -n 30 build/ci/early.log
-  run floorplan make --no-print-directory floorplan-check
+  run floorplan make --no-print-directory floorplan-check FLOW_CHECK_ODB=3_3_place_gp.odb
   tail -n 20 build/ci/floorplan.log
 else
   record early 1
