@@ -618,6 +618,17 @@ def window_matrix(rng):
     return beats_of(channel_matrix(rng, paths, 0.0))
 
 
+def last_group_matrix(rng):
+    """Beam 63 holds about half the power of window taps 60 to 63 (the most that a beam can hold at
+    2x oversampling), so the floor depends on the last tap group of the matrix. The second-ranked
+    candidate sits just under the threshold."""
+    paths = integer_paths([(30.0, 0.35, 5, 0, 9), (20.0, 0.55, 3, 1, 27)])
+    # Mostly on polarization 1, so beam 31 takes a sixty-fourth of beam 63's power
+    paths.append(Path(cmath.rect(12.5, 2 * math.pi * 0.15), 15.0, 1.0, 61.0, 8.0))
+    paths.append(Path(cmath.rect(3.0, 2 * math.pi * 0.8), 12.0, 1.0, 22.0, 8.0))
+    return beats_of(channel_matrix(rng, paths, 0.0))
+
+
 def designed_matrix(columns):
     """Beams 2c and 2c + 8 (kv, pol) carry exactly columns[(pol, kv, c)] at a spatial shift of 3.
 
@@ -865,29 +876,35 @@ def boundary_coverage(beats, report, designed):
 
 
 def case_sensitivity():
-    """Reports that depend on every settings bit in both corner-turn sets, then beams whose exact
-    twiddle sums sit on and just below the rounding boundary at every exponent of both stages."""
+    """Reports that depend on every settings bit in both corner-turn sets, then on the last tap group's
+    share of the window sum in both sets, then beams whose exact twiddle sums sit on and just below
+    the rounding boundary at every exponent of both stages."""
     builder = CaseBuilder("sensitivity", 909)
     rng = builder.rng
 
     threshold_settings = settings_word(topk=10, start=40, log2=0, factor=0, spatial=0, delay=2)
     window_settings = settings_word(topk=4, start=45, log2=0, factor=16, spatial=1, delay=1)
+    last_group_settings = settings_word(topk=16, start=60, log2=2, factor=117, spatial=1, delay=4)
     boundary_settings = settings_word(topk=16, start=48, log2=4, factor=0, spatial=3, delay=0)
 
     threshold_beats = threshold_matrix(rng)
     window_beats = window_matrix(rng)
+    last_group_beats = last_group_matrix(rng)
     boundary = boundary_matrices()
 
     # Tags alternate with every kept matrix from set A after reset, so each pair covers both sets
     kept = [threshold_beats, threshold_beats, window_beats, window_beats]
+    kept += [last_group_beats, last_group_beats]
     kept += [beats_of(matrix) for matrix, _ in boundary]
 
     start(builder, threshold_settings)
     builder.matrix(kept[0])
     builder.matrix(kept[1], {600: [("settings", window_settings)]})
     builder.matrix(kept[2])
-    builder.matrix(kept[3], {600: [("settings", boundary_settings)]})
-    for beats in kept[4:]:
+    builder.matrix(kept[3], {600: [("settings", last_group_settings)]})
+    builder.matrix(kept[4])
+    builder.matrix(kept[5], {600: [("settings", boundary_settings)]})
+    for beats in kept[6:]:
         builder.matrix(beats)
 
     result = CaseResult(builder)
@@ -904,9 +921,27 @@ def case_sensitivity():
         missing = wanted - covered
         assert not missing, "set %s: no report depends on %s" % ("AB"[tag], sorted(missing))
 
+    # The floor with and without the last tap group in the window sum, in both sets
+    for index in (4, 5):
+        report = reports[index]
+        processed = report.result
+        window = model.window_taps(report.settings.window_start, report.settings.window_log2)
+        last_group = [processed.powers[model.BEAMS - 1][t] for t in window if t >= model.TAPS - 4]
+        beam_window_power = [sum(row[t] for t in window) for row in processed.powers]
+        assert len(last_group) == 4 and max(beam_window_power) == beam_window_power[model.BEAMS - 1]
+        assert 2 * sum(last_group) > processed.window_power * 0.98
+        threshold = processed.floor * report.settings.factor
+        assert len(processed.survivors) == 1
+        assert threshold * 0.99 < 16 * processed.ranked[1][0] < threshold
+        without = model.process_matrix(kept[index], report.settings, mutation="window_last_group")
+        assert without.floor < processed.floor and len(without.survivors) > len(processed.survivors)
+        assert without.beats != processed.beats
+    builder.notes.append("last tap group: %d survivor, %d with it left out of the window sum" % (
+        len(reports[4].result.survivors), len(without.survivors)))
+
     # Boundaries of both twiddle stages, at a delay shift of 0 with nothing saturated
     reached = {}
-    for beats, report, (_, designed) in zip(kept[4:], reports[4:], boundary):
+    for beats, report, (_, designed) in zip(kept[6:], reports[6:], boundary):
         assert report.settings.delay_shift == 0
         assert not [key for key in report.result.stats.counts if "_sat_" in key], report.result.stats.counts
         for target, beam in boundary_coverage(beats, report, designed).items():

@@ -380,6 +380,9 @@ def process_matrix(beats, settings, mutation=None):
     result.total_power = sum(sum(row) for row in result.powers)
     window = window_taps(settings.window_start, settings.window_log2)
     result.window_power = sum(result.powers[b][t] for b in range(BEAMS) for t in window)
+    if mutation == "window_last_group":
+        # The last tap group of a matrix (beam 63, taps 60 to 63) left out of the window sum
+        result.window_power -= sum(result.powers[BEAMS - 1][t] for t in window if t >= TAPS - 4)
     assert result.total_power < (1 << 44) and result.window_power < (1 << 44)
     result.floor = noise_floor(result.window_power, settings.window_log2, mutation)
 
