@@ -26,7 +26,7 @@ The RTL, reference model, testbench, constraints and flow through detailed place
 | Vt mix | SLVT at most 35% of cells | 1.1% SLVT after placement | r03, 3937524 |
 | Static IR drop | at most 2% per rail, SRAMs at 3 mW | not run | open |
 | Cells | about 52,000 as placed | 146,600 synthesized, 158,096 placed | r03, 3937524 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | CI, 712e7b5 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | signoff mutants, c21fc45 |
 | Sign-off | SIGNOFF PASS | not run: no routed layout | open |
 
 The cell count is three times the plan's estimate, and the plan's lane rule would then pick 2 lanes, which the locked throughput and latency limits do not allow; the design stays at 4 lanes and the conflict is listed in `signoff/pending` (see `runs/r03_placed.rst`).
