@@ -536,7 +536,7 @@ It replays every case through Verilator, checks every output beat bit for bit, c
      - A one-cycle reset in each of the 40 cycles before a header is due, each followed at once by a matrix, so that no stale sample of the delay IDFT's side band survives a reset
 
 The sign-off's mutant draw on commit c21fc45 catches 28 of 30 mutants over all modules and 19 of 20 in control logic.
-The three that survive look functionally equivalent, and no stimulus can show them: the delay IDFT's clock-gate enable stuck at 1 (after a flush its inputs are constant, so the extra edges reload the values already held, and stale samples move only with their valid bit low), and two changes to the ``read_index == 0`` term that loads the back-end settings copy of set A (the set's write-side record cannot change for at least 1,024 cycles after its read phase starts, so a copy at another read index writes the same value, at most one cycle later than the first use needs it).
+The three that survive look functionally equivalent, and no stimulus can show them: the delay IDFT's clock-gate enable stuck at 1 (after a flush its inputs are constant, so the extra edges reload the values already held, and stale samples move only with their valid bit low), and two changes to the ``read_index == 0`` term that loads the back-end settings copy of set A (the set's write-side record cannot change for at least 1,024 cycles after its read phase starts, so a copy at another read index writes the same value, and a copy one cycle late still comes about 24 cycles before its first use).
 The proofs of the mutant check did not settle them within its time limit, so they stand as survivors.
 
 The workload run prints these figures.
