@@ -13,6 +13,7 @@ r01  2026-12-20  afd7422 (first full RTL)    floorplan        not timed  not tim
 r02  2026-12-20  2b44b4a (RTL), f4f78c5      detailed place   -439.7     -692.9     -6.2       -         -      124,276 cells, 16,180.6 um2
 r03  2026-12-20  3937524                     detailed place   -40.4      -7.3       -5.0       -         -      146,600 cells, 17,714.3 um2
 r03  2026-12-20  3937524                     clock tree       -142.8     -422.5     not read   -         -      repair stopped after 700 iterations
+r04  2026-12-20  775d495                     detailed place   -9.5       -0.1       -5.8       -         -      166,883 cells, 19,500.4 um2
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  =====  ====================================
 
 No run has reached routing or GDS yet, so overflow and DRC counts do not exist; the clock-tree row is a trial whose repair was stopped.
@@ -24,3 +25,4 @@ Records
 - `r02_ripple_adders.rst`: placed timing 440 ps short, traced to ABC's area-oriented mapping of adders and comparators.
 - `r03_placed.rst`: the placed design within 5% of the period, its floorplan, the early sign-off, and the choice of ``LANES``.
 - `r03_cts_trial.rst`: the clock tree on r03, with the clock gates on a tree of their own and ``scan_en`` limiting the repair.
+- `r04_placed.rst`: the RTL fixes of r03's worst paths, placed at -9.5 ps, and the size check missed by 2.7%.
