@@ -392,7 +392,7 @@ The outline is a rectangle twice as wide (west to east) as it is tall, and its a
 One ``fakeram_256x128`` is 16.72 by 84.0 µm, 1,404.48 µm\ :sup:`2`, so the eight macros take 11,236 µm\ :sup:`2`.
 With the planned estimate of 7,500 µm\ :sup:`2` of cells the core is (11,236 + 7,500) / 0.46 ≈ 40,700 µm\ :sup:`2`, about 285 by 143 µm.
 The exact size is derived the same way from the synthesized cell area by the floorplan script.
-In run r03 the cells take 17,714 µm\ :sup:`2`, so the core is 356.9 by 176.3 µm (62,932 µm\ :sup:`2`) inside a die of 361.26 by 180.63 µm, with a margin of eight rows all round.
+In run r04 the cells take 19,500 µm\ :sup:`2`, so the core is 367.7 by 181.7 µm (66,822 µm\ :sup:`2`) inside a die of 372.06 by 186.03 µm, with a margin of eight rows all round.
 
 Macros and channels
 -------------------
@@ -410,7 +410,7 @@ The spatial DFT and the input framer fill the west region.
 The delay IDFT, power, top-K and output framer fill the east region and the strips above and below the eastern pairs.
 The row's offset is set so that both sides reach about the same local density, from the area per unit of the first synthesis, and the area of each region is recorded with the first floorplan in runs/.
 As an example with the plan's estimate, a third of 7,500 µm\ :sup:`2` west of the row and two thirds east of it and in the strips spread evenly at about 30% when the row starts about 59 µm from the west edge.
-In run r03 the front end is 28% of the cell area and the row runs from 84.2 to 270.0 µm.
+In run r04 the front end is 28% of the cell area and the row runs from 87.8 to 273.6 µm.
 
 Pins
 ----
