@@ -60,4 +60,15 @@ Hold WNS (before repair)        -5.0 ps    -5.8 ps
 Cells after synthesis           146,600    166,883
 ==============================  =========  =========
 
+Early sign-off on the placed database:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 33 s
+    PASS  exceptions   3 of 3 items passed, 195 s
+    PASS  constrained  19 of 19 items passed, 196 s
+    PASS  sdc          20 of 20 items passed, 196 s
+    SIGNOFF PARTIAL srsc (not signed off): 5 passed
+
 What was not run: the clock tree, routing and the sign-off checks other than size and the early run.
