@@ -43,6 +43,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model self-test, checks that the committed cases match the generator, runs the four-state Icarus simulation, runs `signoff run signoff/srsc.toml --only lock,design,bench,mutants`, runs the flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macros, supplies), runs `signoff run --early` on the placed database and the floorplan and scan check, and ends with a line `N passed, N failed`.
+On this machine it takes 35 to 40 minutes, over the 20-minute aim: synthesis and global placement of the full design take most of it.
 
 Other targets:
 
