@@ -36,10 +36,18 @@ set_output_delay {*}$outside -max 425 [get_ports m_axis_*]
 set_output_delay {*}$outside -min 0 [get_ports m_axis_*]
 
 # South edge: reset and scan ports, held to the stream budgets
-set_input_delay {*}$outside -max 380 [get_ports {scan_en scan_in* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in* rst_n}]
+set_input_delay {*}$outside -max 380 [get_ports {scan_in* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* rst_n}]
 set_output_delay {*}$outside -max 425 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# scan_en is a static test enable, free here only for the hold repair of the
+# shift paths. Both sign-off modes hold it by case analysis, and the tester
+# changes it only between shift and capture, at the 100 MHz shift rate. It
+# gets no share of the period, so that setup repair does not chase the clock
+# gates' test enables for a transition that never comes at speed.
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Asynchronous reset: rst_n only clears the two synchronizer stages, whose
 # release is retimed, so hold does not apply.

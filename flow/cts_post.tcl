@@ -12,6 +12,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SRSC_FLOW_SDC)
 
 estimate_parasitics -placement
+
+# Tree as built, before repair
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
