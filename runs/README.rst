@@ -14,9 +14,11 @@ r02  2026-12-20  2b44b4a (RTL), f4f78c5      detailed place   -439.7     -692.9 
 r03  2026-12-20  3937524                     detailed place   -40.4      -7.3       -5.0       -         -      146,600 cells, 17,714.3 um2
 r03  2026-12-20  3937524                     clock tree       -142.8     -422.5     not read   -         -      repair stopped after 700 iterations
 r04  2026-12-20  775d495                     detailed place   -9.5       -0.1       -5.8       -         -      166,883 cells, 19,500.4 um2
+r04  2026-12-20  775d495, deb47cd            clock tree       -123.2     -0.25      -83.2      -         -      hold repair stopped, 8,914 hold buffers
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  =====  ====================================
 
-No run has reached routing or GDS yet, so overflow and DRC counts do not exist; the clock-tree row is a trial whose repair was stopped.
+No run has reached routing or GDS yet, so overflow and DRC counts do not exist.
+The clock-tree rows are trials whose repair was stopped. Their WNS and TNS are after setup repair, and the r04 hold figure is where hold repair stood when it was stopped.
 
 Records
 =======
@@ -26,3 +28,4 @@ Records
 - `r03_placed.rst`: the placed design within 5% of the period, its floorplan, the early sign-off, and the choice of ``LANES``.
 - `r03_cts_trial.rst`: the clock tree on r03, with the clock gates on a tree of their own and ``scan_en`` limiting the repair.
 - `r04_placed.rst`: the RTL fixes of r03's worst paths, placed at -9.5 ps, and the size check missed by 2.7%.
+- `r04_cts.rst`: the clock tree on r04 with ``scan_en`` given a static budget in the flow's constraints: setup repair converges, hold repair does not yet.
