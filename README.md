@@ -30,7 +30,7 @@ The RTL, reference model, testbench, constraints and flow through detailed place
 | Sign-off | SIGNOFF PASS | not run: no routed layout | open |
 
 The cell count is three times the plan's estimate, and the plan's lane rule would then pick 2 lanes, which the locked throughput and latency limits do not allow; the design stays at 4 lanes and the conflict is listed in `signoff/pending` (see `runs/r03_placed.rst`).
-The size check misses its bar by 2.7% since the timing fixes of r04 (`runs/r04_placed.rst`), and the first clock-tree trial did not converge (`runs/r03_cts_trial.rst`).
+The size check misses its bar by 2.7% since the timing fixes of r04 (`runs/r04_placed.rst`), and the clock-tree trial on r04 converges in setup but not yet in hold (`runs/r04_cts.rst`).
 The block is flat, so its own timing is the flat timing.
 
 ## Running it
