@@ -26,7 +26,7 @@ run() {
 }
 
 # Bench, mutants and the flow in the background
-signoff run signoff/srsc.toml -j 6 --only lock,design,bench,mutants --out build/ci/signoff > build/ci/signoff.log 2>&1 &
+signoff run signoff/srsc.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/signoff > build/ci/signoff.log 2>&1 &
 signoff_pid=$!
 make --no-print-directory flow-ci > build/ci/flow.log 2>&1 &
 flow_pid=$!
