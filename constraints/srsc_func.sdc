@@ -42,7 +42,9 @@ set_output_delay {*}$outside -max 425 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Asynchronous reset. rst_n only clears the two synchronizer stages, whose
-# release is retimed by the stages after them, so hold does not apply; the
-# maximum delay keeps the wire from the pin to both clears within one period.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 941
+# release is retimed by the stages after them, so hold does not apply. The
+# port's budget counts from the mean clock arrival, so the bound holds the
+# 380 ps budget and the tree's latency (about 650 ps at SS) as well as the wire
+# to both clears. Two periods leave about 800 ps for that wire.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1882
 set_false_path -hold -from [get_ports rst_n]

@@ -1,29 +1,171 @@
-# After the tree: SRAM clock pins onto the register tree, constraints again with
-# the propagated clock, then timing repair and legalization
+# After the tree: the SRAM clocks join the register tree, early clock-gate
+# branches are delayed to the free registers' latency, and timing is repaired
+# against the propagated clock
 
-foreach entry $::srsc_sram_clocks {
-  lassign $entry clock_pin flop clock_term
-  set leaf [[$flop getITerm $clock_term] getNet]
-  $clock_pin connect $leaf
-  puts "Clock tree: [[$clock_pin getInst] getName] on [$leaf getName], beside [$flop getName]"
-}
+set block [ord::get_db_block]
+set db [ord::get_db]
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(SRSC_FLOW_SDC)
-
 estimate_parasitics -placement
 
-# Tree as built, before repair
+# Register tree group of a clock net: the clock gate above it, or free
+proc ::srsc_clock_group {net} {
+  global srsc_clock_group_of
+  if {[info exists srsc_clock_group_of($net)]} {
+    return $srsc_clock_group_of($net)
+  }
+  set group free
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && $driver ne ""} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set group [$inst getName]
+    } else {
+      set input [$inst findITerm A]
+      if {$input ne "NULL" && $input ne "" && [$input getNet] ne "NULL"} {
+        set group [::srsc_clock_group [$input getNet]]
+      }
+    }
+  }
+  set srsc_clock_group_of($net) $group
+  return $group
+}
+
+# Clock latency of each register group at one corner, in ps
+proc ::srsc_group_latencies {corner} {
+  set groups {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set group sram
+    } elseif {[string match ICG* [$master getName]]} {
+      continue
+    } else {
+      set group [::srsc_clock_group [[$inst findITerm CLK] getNet]]
+    }
+    dict lappend groups $group [expr {[dict get $corners $corner] * 1e12}]
+  }
+  return $groups
+}
+
+proc ::srsc_mean {values} {
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+proc ::srsc_report_groups {label} {
+  dict for {group values} [::srsc_group_latencies slow] {
+    puts [format "Clock tree %s: %-60s n %5d min %6.1f mean %6.1f max %6.1f ps" $label $group \
+      [llength $values] [tcl::mathfunc::min {*}$values] [::srsc_mean $values] [tcl::mathfunc::max {*}$values]]
+  }
+}
+
+# A clock buffer of our own ahead of one clock pin
+proc ::srsc_clock_buffer {iterm feed master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# SRAM clocks. A leaf buffer sized for its flops slows by about 90 ps at SS
+# when an SRAM's clock pin (25 fF) joins it, so each SRAM gets a buffer of its
+# own, fed from the net above the leaf buffer of its nearest free flop. A
+# gated flop would put the SRAM behind that flop's clock gate.
+set flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[::srsc_clock_group [[$inst findITerm CLK] getNet]] eq "free"} {
+    lappend flops $inst
+  }
+}
+set sram_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance inf
+  foreach flop $flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $pin_x) + abs($flop_y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $flop
+      set nearest_distance $distance
+    }
+  }
+  set leaf_buffer [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  lassign [$nearest getLocation] x y
+  $clock_pin connect $feed
+  ::srsc_clock_buffer $clock_pin $feed $sram_buffer clkbuf_sram_$index $x $y
+  puts "Clock tree: [$inst getName] on [$feed getName], beside [$nearest getName]"
+  incr index
+}
+estimate_parasitics -placement
+::srsc_report_groups built
+
+# Clock gates. The tree builder balances the gated branches against the free
+# registers coarsely, and a branch that comes out early shows up as hold misses
+# on every scan link and data path that leaves it. Such a gate gets delay
+# buffers at its clock input, one a round, until its registers' mean latency
+# is within 15 ps of the free registers' mean at SS.
+set pad_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set pads 0
+for {set round 1} {$round <= 8} {incr round} {
+  set groups [::srsc_group_latencies slow]
+  set target [::srsc_mean [dict get $groups free]]
+  set padded 0
+  dict for {group values} $groups {
+    if {$group in {free sram}} {
+      continue
+    }
+    if {[::srsc_mean $values] < $target - 15.0} {
+      set gate [$block findInst $group]
+      set clock_pin [$gate findITerm CLK]
+      lassign [$gate getLocation] x y
+      ::srsc_clock_buffer $clock_pin [$clock_pin getNet] $pad_buffer clkpad_$pads $x $y
+      incr pads
+      incr padded
+    }
+  }
+  puts [format "Clock tree: round %d, free mean %.1f ps, %d gates delayed" $round $target $padded]
+  if {$padded == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "Clock tree: $pads delay buffers at clock gates"
+detailed_placement
+estimate_parasitics -placement
+::srsc_report_groups balanced
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-repair_timing_helper
+# Repair: setup, then hold with the flow's margin
+repair_timing_helper -setup
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+::srsc_report_groups repaired
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

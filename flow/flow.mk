@@ -3,7 +3,7 @@
 # stamp holds a hash of those files, of the stage before and of the settings
 # given on the command line.
 #
-#   make synth floorplan global_place place cts route finish
+#   make synth floorplan global_place place cts grt route eco finish
 #   make flow-ci    through global placement, then the flow's checks
 #   make early      early sign-off of the placed design
 #   make floorplan-check flow-image flow-units flow-timing
@@ -33,7 +33,9 @@ FLOW_FLOORPLAN_INPUTS  = flow/floorplan.mk flow/floorplan.tcl flow/macros.tcl fl
 FLOW_GLOBAL_INPUTS     = flow/place.mk flow/scan_stitch.tcl
 FLOW_PLACE_INPUTS      = flow/place.mk flow/place_repair.tcl
 FLOW_CTS_INPUTS        = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/srsc_flow.sdc
+FLOW_GRT_INPUTS        = flow/route.mk
 FLOW_ROUTE_INPUTS      = flow/route.mk
+FLOW_ECO_INPUTS        = flow/eco.tcl
 FLOW_FINISH_INPUTS     = flow/route.mk flow/layer_rc.tcl
 
 # $(1) stage, $(2) stage before, $(3) input files, $(4) ORFS steps, $(5) cells not to use
@@ -55,8 +57,10 @@ $(eval $(call flow_stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),do-floorplan,$
 $(eval $(call flow_stage,global_place,floorplan,$(FLOW_GLOBAL_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_DONT_USE)))
 $(eval $(call flow_stage,place,global_place,$(FLOW_PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_DONT_USE)))
 $(eval $(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),do-cts,$(FLOW_DONT_USE)))
-$(eval $(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),do-route,$(FLOW_DONT_USE)))
-$(eval $(call flow_stage,finish,route,$(FLOW_FINISH_INPUTS),do-finish do-gds,$(FLOW_DONT_USE)))
+$(eval $(call flow_stage,grt,cts,$(FLOW_GRT_INPUTS),do-grt,$(FLOW_DONT_USE)))
+$(eval $(call flow_stage,route,grt,$(FLOW_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_DONT_USE)))
+$(eval $(call flow_stage,eco,route,$(FLOW_ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(FLOW_DONT_USE)))
+$(eval $(call flow_stage,finish,eco,$(FLOW_FINISH_INPUTS),do-finish do-gds,$(FLOW_DONT_USE)))
 
 # CI: through global placement, then the flow's checks: unconstrained endpoints
 # under the flow's SDC, constraints that match nothing in any SDC, macros and
