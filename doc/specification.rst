@@ -539,6 +539,22 @@ The sign-off's mutant draw on commit c21fc45 catches 28 of 30 mutants over all m
 The three that survive look functionally equivalent, and no stimulus can show them: the delay IDFT's clock-gate enable stuck at 1 (after a flush its inputs are constant, so the extra edges reload the values already held, and stale samples move only with their valid bit low), and two changes to the ``read_index == 0`` term that loads the back-end settings copy of set A (the set's write-side record cannot change for at least 1,024 cycles after its read phase starts, so a copy at another read index writes the same value, and a copy one cycle late still comes about 24 cycles before its first use).
 The proofs of the mutant check did not settle them within its time limit, so they stand as survivors.
 
+The sign-off's coverage check (``--only lock,design,bench,coverage``) on commit 1e47093 finds that the ten runs together reach 727 of 727 lines and 227 of 227 branches of the RTL, against a bar of 90% for each.
+It leaves out the 34 case items in the table below, because no input can reach them, and the sign-off configuration gives the reason for each.
+With them counted, the same runs reach 95.5% of the lines and 87.0% of the branches.
+CI runs the check beside the bench and the mutants, and on its own it takes about 40 seconds with four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Left out
+     - Reason
+   * - Entries 17, 19, 23, 25, 29, 31, 32, 34, 35, 37, 38, 40, 41, 43, 44 and 46 to 63 of the inverse twiddle table in ``srsc_delay_idft``
+     - The W64 twiddle index is the read step (0 to 15) times the lane number (1 to 3), so above 15 it is an even number up to 30 or a multiple of 3 up to 45
+   * - The default item of the exponent decode in ``srsc_w16_rotate``
+     - The W16 exponent k3·(m1 + 2·m2) takes only the values 0, 1, 2, 3, 4, 6 and 9, and each has its own item
+
 The workload run prints these figures.
 
 =========================================  ==========================================================================
