@@ -51,6 +51,18 @@ proc ::srsc_group_latencies {corner} {
   return $groups
 }
 
+# Clock latency of each SRAM at one corner, in ps
+proc ::srsc_sram_latencies {corner} {
+  set latencies {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      dict set latencies [$inst getName] [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  return $latencies
+}
+
 proc ::srsc_mean {values} {
   return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
 }
@@ -90,6 +102,7 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set ::srsc_sram_index {}
 set index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -112,10 +125,40 @@ foreach inst [$block getInsts] {
   lassign [$nearest getLocation] x y
   $clock_pin connect $feed
   ::srsc_clock_buffer $clock_pin $feed $sram_buffer clkbuf_sram_$index $x $y
+  dict set ::srsc_sram_index [$inst getName] $index
   puts "Clock tree: [$inst getName] on [$feed getName], beside [$nearest getName]"
   incr index
 }
 estimate_parasitics -placement
+
+# The registers around the macro row sit at the end of the longest branches
+# (about 740 ps at SS against a mean of 667 on the r04 tree), so an SRAM fed
+# there would be clocked late, which costs its read paths setup and its inputs
+# hold. An SRAM more than 25 ps later than the free registers' mean moves its
+# buffer's input one level up the tree, a round at a time.
+for {set round 1} {$round <= 4} {incr round} {
+  set target [::srsc_mean [dict get [::srsc_group_latencies slow] free]]
+  set moved 0
+  dict for {name latency} [::srsc_sram_latencies slow] {
+    if {$latency <= $target + 25.0} {
+      continue
+    }
+    set input [[$block findInst clkbuf_sram_[dict get $::srsc_sram_index $name]] findITerm A]
+    set parent [[[$input getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$parent getMaster] getName]]} {
+      continue
+    }
+    set above [[$parent findITerm A] getNet]
+    $input disconnect
+    $input connect $above
+    puts [format "Clock tree: %s at %.1f ps moves onto %s" $name $latency [$above getName]]
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
 ::srsc_report_groups built
 
 # Clock gates. The tree builder balances the gated branches against the free

@@ -111,3 +111,23 @@ FLOW_TIMING_SDC ?= constraints/srsc_flow.sdc
 flow-timing:
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(basename $(FLOW_TIMING_ODB)) \
 	  SRSC_TIMING_ODB=$(FLOW_TIMING_ODB) SRSC_TIMING_SDC=$(CURDIR)/$(FLOW_TIMING_SDC)
+
+# Hand-off views: Liberty at SS and FF, each written in a session with that
+# corner alone (with both loaded, the fast view gets the slow clock-to-output),
+# the abstract LEF, and copies of the GDS, netlist, SPEF and the mode SDCs
+FLOW_VIEWS = $(FLOW_RESULTS)/views
+.PHONY: views
+views:
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/srsc.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/srsc.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/srsc.spef
+	cp constraints/srsc_func.sdc constraints/srsc_shift.sdc $(FLOW_VIEWS)/
+	ls -l $(FLOW_VIEWS)
+
+# The whole flow from a clean checkout, the views, the sign-off command and
+# the project's own checks; outside CI
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# make signoff: the flow to GDS and the hand-off views, the sign-off command,
+# then the project's own checks on the final database, each with its verdict
+set -u
+cd "$(dirname "$0")/.."
+out=build/signoff
+mkdir -p $out
+verdicts=()
+
+check() {
+  local name=$1
+  shift
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ]; then
+    verdicts+=("PASS $name")
+  else
+    verdicts+=("FAIL $name (exit $status, log $out/$name.log)")
+  fi
+  return $status
+}
+
+results=build/flow/results/asap7/srsc/base
+
+if ! check flow make --no-print-directory finish views; then
+  echo "signoff: the flow stopped; see $out/flow.log"
+  tail -n 30 "$out/flow.log"
+  exit 1
+fi
+
+check command signoff run signoff/srsc.toml -j "${SIGNOFF_CORES:-8}" --out $out/srsc
+check fourstate make --no-print-directory fourstate
+check vt_mix make --no-print-directory vt-mix VT_ODB=$results/6_final.odb
+check floorplan make --no-print-directory floorplan-check FLOW_CHECK_ODB=6_final.odb
+check scan_shift make --no-print-directory scan-shift SCAN_NETLIST=$results/6_final.v
+check clock make --no-print-directory clock-report CLOCK_ODB=$results/6_final.odb
+
+tail -n 40 $out/command.log
+echo
+for verdict in "${verdicts[@]}"; do
+  echo "signoff: $verdict"
+done
+grep -h -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" $out/command.log | tail -n 1
