@@ -101,7 +101,7 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
-set sram_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set sram_buffer [$db findMaster BUFx8_ASAP7_75t_R]
 set ::srsc_sram_index {}
 set index 0
 foreach inst [$block getInsts] {
@@ -135,7 +135,10 @@ estimate_parasitics -placement
 # (about 740 ps at SS against a mean of 667 on the r04 tree), so an SRAM fed
 # there would be clocked late, which costs its read paths setup and its inputs
 # hold. An SRAM more than 25 ps later than the free registers' mean moves its
-# buffer's input one level up the tree, a round at a time.
+# buffer's input one level up the tree, a round at a time. The buffer moves
+# beside the tree buffer that it now shares a net with, so that the tree net
+# gains a short stub and the long wire to the macro stays on the SRAM's own
+# net; tapped in place, the long stubs slowed the branches below by 30 ps.
 for {set round 1} {$round <= 4} {incr round} {
   set target [::srsc_mean [dict get [::srsc_group_latencies slow] free]]
   set moved 0
@@ -151,6 +154,8 @@ for {set round 1} {$round <= 4} {incr round} {
     set above [[$parent findITerm A] getNet]
     $input disconnect
     $input connect $above
+    lassign [$parent getLocation] x y
+    [$input getInst] setLocation $x $y
     puts [format "Clock tree: %s at %.1f ps moves onto %s" $name $latency [$above getName]]
     incr moved
   }
