@@ -462,6 +462,12 @@ The tree uses M5's wire model.
 Clock gates sit on the input buffer halves of the spatial DFT, the IDFT delay lines, the top-K list and the output buffer, each near its loads.
 The port registers sit at their edges, and the tree must bring them within the 30 ps of the mean arrival budgeted above.
 
+The tree builder does three things that we correct after it, in the flow's post-tree step.
+
+* It would put the eight SRAMs on a macro tree of their own, clocked well before their registers. Their clock pins are therefore taken off the net before the tree is built. Afterwards each SRAM gets a clock buffer of its own, fed from the net above the leaf buffer of its nearest ungated flop. A macro's clock pin is 25 fF, about forty flops, so hanging it on a flop's leaf buffer instead slowed that leaf by about 90 ps.
+* The registers in and around the macro row sit at the ends of the longest branches, about 70 ps later than the mean. An SRAM whose buffer is fed there and comes out more than 25 ps later than the mean moves its buffer one level up the tree, next to the tree buffer that it now shares a net with. The SRAMs then come within about 60 ps of the mean, and the late channel registers help the read paths.
+* It balances a gated branch against the ungated registers only coarsely. On run r04 the top-K list gate's registers came 83 ps and the delay IDFT's 35 ps ahead of the ungated registers' mean at SS. Every gate whose registers are more than 15 ps early gets a delay buffer at its clock input, one per round, until none is.
+
 Vt mix
 ------
 
