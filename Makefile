@@ -37,3 +37,12 @@ VT_ODB ?= build/flow/results/asap7/srsc/base/3_place.odb
 .PHONY: vt-mix
 vt-mix:
 	SRSC_ODB=$(VT_ODB) openroad -no_splash -exit scripts/vt_mix.tcl
+
+# Clock insertion delay and skew at the slow, fast and typical corners. The
+# SPEF folder holds one file a corner. Without it the database's own SPEF is
+# read, or else the parasitics are estimated from placement.
+CLOCK_ODB ?= build/flow/results/asap7/srsc/base/6_final.odb
+CLOCK_SPEF_DIR ?=
+.PHONY: clock-report
+clock-report:
+	scripts/clock_report.sh $(CLOCK_ODB) $(CLOCK_SPEF_DIR)

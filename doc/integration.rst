@@ -46,6 +46,14 @@ Clock and reset
 The port budgets count from the mean clock arrival at the block's registers, so the SoC balances the neighbours' clocks to that arrival.
 The sign-off reports the block's clock insertion delay at each corner, and the port registers are held near the mean.
 
+``make clock-report`` measures the clock tree of a database at the slow, fast and typical corners, in one openroad session per corner.
+Each register's latency from ``clk`` is taken as the midpoint of its early and late clock arrival under the functional constraints, derates included, which is how the port budgets count the mean.
+The report gives the count, minimum, mean, maximum and skew of these latencies for all register clock pins, for the flops alone, for the flops behind each clock gate, for the free flops and for the eight SRAM clock pins.
+It also gives the registers that capture ``s_axis_*`` and launch ``m_axis_*``, found from the timing paths at those ports, with their offset from the mean arrival at the flops, and the largest clock-pin transition.
+``CLOCK_ODB`` names the database (the final one by default, ``4_cts.odb`` after the clock tree) and ``CLOCK_SPEF_DIR`` a folder with one SPEF per corner.
+Without that folder the database's own SPEF is read if one lies beside it, and otherwise the parasitics are estimated from placement with the clock wires on M5, and the report says which.
+It ends in ``CLOCK PASS``, or in ``CLOCK FAIL`` with the reason when the clock is ideal or reaches a register from the port without a buffer (no tree is built), when a register clock pin is unclocked, when a corner's Liberty files or parasitics can't be read, or when a figure can't be computed.
+
 ``rst_n`` may be asserted at any time, and its release is synchronized inside the block.
 The reset acts on clock edges, so the clock must run while ``rst_n`` is low.
 The output stream goes quiet in the third cycle after ``rst_n`` falls, and the first input beat is accepted in the fourth cycle after it rises.
