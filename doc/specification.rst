@@ -577,9 +577,10 @@ The project's own scripts cover what the sign-off command does not measure:
 * a scan shift simulation that shifts a pattern through every chain of the scan-inserted netlist and checks its length and polarity;
 * a short four-state run in Icarus, in which no control output (``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``) is unknown after reset;
 * a check that holds the placed design and the flow's settings to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains, routing layers), run in CI;
-* the Vt mix of the final netlist against the 35% limit of SLVT.
+* the Vt mix of the final netlist against the 35% limit of SLVT;
+* a clock-tree report of the insertion delay and skew at every corner, for all registers, each clock gate's registers, the SRAMs and the port registers (``make clock-report``).
 
-The clock skew at the port registers is judged by the sign-off's clock check, so no script of ours repeats it.
+The sign-off's clock check judges the skew at the port registers against its bar; the report gives the figures behind it.
 
 ``signoff run signoff/srsc.toml`` is the sign-off.
 It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, setup and hold in both modes at every corner with extracted parasitics, the port budgets and the skew at the port registers, slew, capacitance and fanout, placement, routing, antennas, the power grid and static IR drop, and DRC and LVS.
