@@ -22,7 +22,10 @@ proc srsc_ports {pattern} {
   return [lmap entry [lsort -integer -index 0 $names] {lindex $entry 1}]
 }
 
-# M4 tracks: y = 0.012 + 0.048 k; M5 tracks: x = 0.012 + 0.048 k
+# M4 tracks: y = 0.012 + 0.048 k; M5 tracks: x = 0.012 + 0.048 k. A pin is
+# one wire wide across its layer's direction and 0.192 um along it; on M4,
+# which runs east to west, a pin drawn upright covers no track and the router
+# finds no access point (DRT-0074).
 proc srsc_track {value} {
   return [expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}]
 }
@@ -34,7 +37,7 @@ foreach {prefix x} [list s_axis 0.0 m_axis $die_width] {
   set names [concat [srsc_ports ${prefix}_tdata*] ${prefix}_tvalid ${prefix}_tuser ${prefix}_tlast]
   set y [expr {($die_height - ([llength $names] - 1) * $pin_pitch) / 2}]
   foreach name $names {
-    place_pin -pin_name $name -layer M4 -location [list $x [srsc_track $y]] -pin_size {0.024 0.192} -force_to_die_boundary
+    place_pin -pin_name $name -layer M4 -location [list $x [srsc_track $y]] -pin_size {0.192 0.024} -force_to_die_boundary
     set y [expr {$y + $pin_pitch}]
   }
 }
