@@ -46,3 +46,15 @@ CLOCK_SPEF_DIR ?=
 .PHONY: clock-report
 clock-report:
 	scripts/clock_report.sh $(CLOCK_ODB) $(CLOCK_SPEF_DIR)
+
+# Scan shift simulation through every chain, by default on the final netlist.
+# SCAN_NETLIST may also name a database (.odb), whose netlist is written first.
+SCAN_NETLIST ?= build/flow/results/asap7/srsc/base/6_final.v
+SCAN_CHAINS ?= build/flow/results/asap7/srsc/base/scan_chains.txt
+.PHONY: scan-shift scan-shift-selftest
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+# The same simulation on a broken netlist and a swapped chain list, which must fail
+scan-shift-selftest:
+	scripts/scan_shift_selftest.sh $(SCAN_NETLIST) $(SCAN_CHAINS)

@@ -67,6 +67,56 @@ Shift runs at 100 MHz with ``scan_en`` at 1, which also opens every clock gate, 
 The chains are made of scan flops with an inverted output, so each chain inverts as many times as it has flops, and the chain report gives each chain's length and polarity.
 Every flop is on a chain except the two stages of the reset synchronizer.
 
+Scan shift simulation
+---------------------
+
+The shift is simulated on the gate-level netlist, with cell models that yosys derives from the kit's Liberty at run time, the project's own models of the clock gate and the SRAM, and Verilator as the simulator.
+``scan_en`` is held at 1 and ``rst_n`` at 1 for the whole run, and the input stream is idle.
+Every ``scan_in`` takes a PRBS31 sequence of its own (x^31 + x^28 + 1, one seed per chain) for twice the longest chain plus 32 cycles.
+The chain lengths come from the chain list that the flow writes when it stitches the chains, and each ``scan_out`` must give its sequence back after exactly that many cycles, inverted when the length is odd.
+Over the last 32 cycles every flop must also hold the bit of its place in the list, which checks the order of the chain as well as its length.
+Before the simulation starts, the list and the netlist must name the same scan flops.
+A chain that fails is reported with the number of wrong and unknown bits, the length and polarity at which its sequence does come back, if any, and the number of flops out of place.
+
+.. code-block:: sh
+
+   make scan-shift                                   # the final netlist
+   make scan-shift SCAN_NETLIST=path/to/netlist.v    # any netlist, or a database (.odb)
+   make scan-shift-selftest                          # the bad inputs below, which must be caught
+   SCAN_SIMULATOR=icarus scripts/scan_shift.sh ...   # four-state, about 40 minutes
+
+Verilator is a two-state simulator, so flops without a known value start at random and an unknown output shows up as wrong bits rather than as X.
+Icarus keeps X and Z and counts them apart.
+The simulation has no delays, so it checks the connections of the chains and not their timing, which the sign-off checks in mode ``shift``.
+Capture (``scan_en`` low for a cycle) is not simulated.
+
+The final netlist does not exist yet.
+The placed database of run r04 (commit 775d495) was written out as a netlist and simulated, with these results.
+
+=====  =====  =============  ================================================
+Chain  Flops  Polarity       Result
+=====  =====  =============  ================================================
+0-2    1909   inverting      pass, 1,943 bits compared, every flop in place
+3      1910   non-inverting  pass, 1,942 bits compared, every flop in place
+4-6    1909   inverting      pass, 1,943 bits compared, every flop in place
+7      1910   non-inverting  pass, 1,942 bits compared, every flop in place
+=====  =====  =============  ================================================
+
+With Verilator and 4 threads the build took 343 s and the run of 3,852 shift cycles 15 s.
+Icarus passed the same netlist with every compared bit known, in a build of 49 s and a run of 2,188 s.
+
+The self-test breaks a copy of the netlist and of the chain list, both in one run.
+In chain 5 the scan input of the flop at position 1000 is moved to the output of the flop at 998, which leaves the chain one flop shorter and of the other polarity, and in chain 2 the flops at positions 500 and 501 are swapped in the list.
+On the r04 netlist the run gave SCAN FAIL, with these two lines, and the six other chains passed.
+
+.. code-block:: text
+
+   SCAN chain 2: length 1909, inverting, FAIL: 2 flops out of place, the first at position 500
+   SCAN chain 5: length 1909, inverting, FAIL: 964 wrong and 0 unknown of 1943 bits, the sequence comes back after 1908 cycles, not inverted, 909 flops out of place
+
+With the scan input of that flop left unconnected instead (``SCAN_BREAK_MODE=cut``), chain 5 failed in Verilator with 994 wrong bits and a sequence that never came back.
+In Icarus the same cut left all 1,943 compared bits of chain 5 unknown, and the chain failed on them.
+
 What is not yet delivered
 =========================
 
