@@ -33,7 +33,7 @@ FLOW_FLOORPLAN_INPUTS  = flow/floorplan.mk flow/floorplan.tcl flow/macros.tcl fl
 FLOW_GLOBAL_INPUTS     = flow/place.mk flow/scan_stitch.tcl
 FLOW_PLACE_INPUTS      = flow/place.mk flow/place_repair.tcl
 FLOW_CTS_INPUTS        = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/srsc_flow.sdc
-FLOW_GRT_INPUTS        = flow/route.mk
+FLOW_GRT_INPUTS        = flow/route.mk flow/grt_pre.tcl
 FLOW_ROUTE_INPUTS      = flow/route.mk
 FLOW_ECO_INPUTS        = flow/eco.tcl
 FLOW_FINISH_INPUTS     = flow/route.mk flow/layer_rc.tcl
@@ -58,9 +58,10 @@ $(eval $(call flow_stage,global_place,floorplan,$(FLOW_GLOBAL_INPUTS),do-3_1_pla
 $(eval $(call flow_stage,place,global_place,$(FLOW_PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_DONT_USE)))
 $(eval $(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),do-cts,$(FLOW_DONT_USE)))
 $(eval $(call flow_stage,grt,cts,$(FLOW_GRT_INPUTS),do-grt,$(FLOW_DONT_USE)))
-# Detailed routing is most of the run at this size, so it takes 14 threads,
-# the machine's cores but one; every other stage takes 8.
-$(eval $(call flow_stage,route,grt,$(FLOW_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=14,$(FLOW_DONT_USE)))
+# Detailed routing is most of the run at this size, so it takes 10 threads
+# where every other stage takes 8. At 14 threads its first pass on r05 peaked
+# at 47.6 GB, all of the machine's memory.
+$(eval $(call flow_stage,route,grt,$(FLOW_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=10,$(FLOW_DONT_USE)))
 $(eval $(call flow_stage,eco,route,$(FLOW_ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(FLOW_DONT_USE)))
 $(eval $(call flow_stage,finish,eco,$(FLOW_FINISH_INPUTS),do-finish do-gds,$(FLOW_DONT_USE)))
 

@@ -1,4 +1,7 @@
-# Routing. Diodes go in after global routing, where they are cheap; every
+# Routing. M2 and M3 keep fewer tracks for global routing (flow/grt_pre.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
+# Diodes go in after global routing, where they are cheap; every
 # round after detailed routing costs another detailed routing of the whole
 # block, so there is one.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
