@@ -582,6 +582,15 @@ The project's own scripts cover what the sign-off command does not measure:
 
 The sign-off's clock check judges the skew at the port registers against its bar; the report gives the figures behind it.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 775d495, the last commit that changed a file under rtl/.
+The bench, coverage and mutants pass on it, the sign-off's logic checks (design, equiv, rtl, structure, crossings) pass on the clock-tree netlist of run r05 and gatesim on its synthesized netlist, and the first full pass (run r05) took it through the clock tree and global routing into detailed routing without a finding in the RTL.
+The size check's 2.7% miss is the one report that may still call for an RTL change, in the spatial DFT or the top-K.
+From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message names that reason.
+The outline derived above (46% starting utilization of synthesized cells and macros, 2:1) is built by the floorplan script from the synthesized area, so it stays as it is while the RTL does.
+
 ``signoff run signoff/srsc.toml`` is the sign-off.
 It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, setup and hold in both modes at every corner with extracted parasitics, the port budgets and the skew at the port registers, slew, capacitance and fanout, placement, routing, antennas, the power grid and static IR drop, and DRC and LVS.
 CI runs it on the bench and the design, and runs the flow through global placement with the early sign-off on the placed database.

@@ -15,10 +15,14 @@ r03  2026-12-20  3937524                     detailed place   -40.4      -7.3   
 r03  2026-12-20  3937524                     clock tree       -142.8     -422.5     not read   -         -      repair stopped after 700 iterations
 r04  2026-12-20  775d495                     detailed place   -9.5       -0.1       -5.8       -         -      166,883 cells, 19,500.4 um2
 r04  2026-12-20  775d495, deb47cd            clock tree       -123.2     -0.25      -83.2      -         -      hold repair stopped, 8,914 hold buffers
+r05  2026-12-20  775d495, af59623            clock tree       -2.1       -0.01      -34.6      -         -      387 hold buffers
+r05  2026-12-21  af59623, e34a48e            global route     -0.1       -0.0001    +10.0      0         -      182,058 cells, 22,154.6 um2
+r05  2026-12-21  af59623, e34a48e            detailed route   not timed  not timed  not timed  0         41,696 stopped after the router's first pass
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  =====  ====================================
 
-No run has reached routing or GDS yet, so overflow and DRC counts do not exist.
-The clock-tree rows are trials whose repair was stopped. Their WNS and TNS are after setup repair, and the r04 hold figure is where hold repair stood when it was stopped.
+No run has finished detailed routing or reached a GDS yet.
+The r03 and r04 clock-tree rows are trials whose repair was stopped. Their WNS and TNS are after setup repair, and the r04 hold figure is where hold repair stood when it was stopped.
+The r05 rows give slack after the repair of their step, from placement parasitics after the clock tree and from global routes after global routing, with hold over both corners. Its DRC count is the router's own after its first pass, when it was stopped.
 
 Records
 =======
@@ -29,3 +33,4 @@ Records
 - `r03_cts_trial.rst`: the clock tree on r03, with the clock gates on a tree of their own and ``scan_en`` limiting the repair.
 - `r04_placed.rst`: the RTL fixes of r03's worst paths, placed at -9.5 ps, and the size check missed by 2.7%.
 - `r04_cts.rst`: the clock tree on r04 with ``scan_en`` given a static budget in the flow's constraints: setup repair converges, hold repair does not yet.
+- `r05_routed.rst`: the first full pass, from r04's placement: SRAM clocks and clock gates balanced after the tree, hold repair converging, global routing without overflow, and detailed routing stopped after its first pass with 41,696 violations, most on M2.
