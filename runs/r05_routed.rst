@@ -160,4 +160,12 @@ Not run
 Detailed routing did not finish, so there is no routed database, no GDS and no final netlist.
 The ECO stage, the final steps, the hand-off views and the sign-off of the layout (``signoff run`` in both modes) have not run on r05.
 The sign-off's logic checks ran on the clock-tree netlist as a trial: design, equiv, crossings, rtl and structure pass (structure once the 13 constant output bits were listed), and the size check fails as before.
-The scan shift simulation ran on the clock-tree netlist (see below).
+The scan shift simulation ran on the clock-tree netlist, whose chains now hold the hold buffers of the repair, and passed (``make scan-shift`` with the r05 database and chain list):
+
+::
+
+    SCAN chain 0: length 1909, inverting, pass (1943 bits compared, every flop in place)
+    SCAN chain 3: length 1910, non-inverting, pass (1942 bits compared, every flop in place)
+    SCAN PASS: 8 chains, 3852 shift cycles
+
+The floorplan and scan check passes on the clock-tree database with the new pins, and the Vt mix after global routing is 2.9% SLVT (5,535 of 190,106 cells).
