@@ -139,6 +139,11 @@ estimate_parasitics -placement
 # beside the tree buffer that it now shares a net with, so that the tree net
 # gains a short stub and the long wire to the macro stays on the SRAM's own
 # net; tapped in place, the long stubs slowed the branches below by 30 ps.
+# A repeater stays where the buffer was, next to the macro, because the moved
+# buffer alone drove that wire into the macro's 25 fF with a slew of 343 ps
+# at TT in run r05.
+set sram_repeater [$db findMaster BUFx4_ASAP7_75t_R]
+set ::srsc_sram_repeater {}
 for {set round 1} {$round <= 4} {incr round} {
   set target [::srsc_mean [dict get [::srsc_group_latencies slow] free]]
   set moved 0
@@ -152,6 +157,12 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     set above [[$parent findITerm A] getNet]
+    if {![dict exists $::srsc_sram_repeater $name]} {
+      lassign [[$input getInst] getLocation] x y
+      set sram_pin [[$block findInst $name] findITerm clk]
+      ::srsc_clock_buffer $sram_pin [$sram_pin getNet] $sram_repeater clkrep_sram_[dict get $::srsc_sram_index $name] $x $y
+      dict set ::srsc_sram_repeater $name 1
+    }
     $input disconnect
     $input connect $above
     lassign [$parent getLocation] x y
@@ -206,7 +217,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair: setup, then hold with the flow's margin
+# Repair: setup, then hold with the flow's margin. The constraints are read
+# again first, since the port budgets count from the register nearest the
+# mean arrival, which the corrections above have moved.
+read_sdc $::env(SRSC_FLOW_SDC)
+estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
