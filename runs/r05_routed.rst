@@ -135,7 +135,9 @@ Output registers (54)  -14.8 to +19.2 from the mean  -18.3 to -3.2              
 
 The port registers sit within 20 ps of the mean at every corner, inside the 30 ps budgeted in the specification.
 The clock slews are not: the sign-off holds clock pins to 60 ps at the typical corner on this kit, and the delay IDFT's gated tree reaches 96 ps there, the free tree 66 ps and the SRAMs 343 ps.
-The SRAMs' slew comes from the moved buffers, which drive the whole wire from the upper tree buffer to the macro alone; that wire needs a repeater, or the clock nets a repair against a clock slew limit in the constraints, before the next tree.
+The SRAMs' slew comes from the moved buffers, which drove the whole wire from the upper tree buffer to the macro alone.
+Commit e432a37 leaves a BUFx4 repeater where the buffer was, next to the macro. On r05's tree, rebuilt from its checkpoint without repair, the SRAM clock pins then see 52 ps at TT, and the SRAMs sit at 673 to 691 ps at SS against the free flops' mean of 667 ps.
+The gated and free trees' 96 and 66 ps remain, and need smaller leaf clusters or a clock slew limit for the tree builder.
 
 Figures
 =======
