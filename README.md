@@ -28,7 +28,7 @@ What is closed and what is open stands in the table below and, with every figure
 | Pins | input west, output east, clock, reset and scan south | as required, bit 0 southmost | floorplan check on r05, e34a48e |
 | Routing layers | M1 to M7 | global routing on M2 to M7, no overflow; detailed routing stopped after its first pass with 41,696 violations | r05, af59623 |
 | Vt mix | SLVT at most 35% of cells | 2.9% SLVT after global routing | r05, af59623 |
-| Clock tree | port registers within 30 ps of the mean; clock slew at most 60 ps at TT (sign-off) | port registers within 20 ps of the mean at SS, FF and TT; slew 96 ps in the gated tree and 343 ps at the SRAMs at TT (placement parasitics) | r05 clock tree, af59623 |
+| Clock tree | port registers within 30 ps of the mean; clock slew at most 60 ps at TT (sign-off) | port registers within 20 ps of the mean at SS, FF and TT; slew at TT 96 ps in the gated tree, and 343 ps at the SRAMs, which came to 52 ps with the repeater of e432a37 (placement parasitics) | r05 clock tree, af59623 and e432a37 |
 | Static IR drop | at most 2% per rail, SRAMs at 3 mW | not run | open |
 | Cells | about 52,000 as placed; at most 156,000 after synthesis, buffers and ties aside | 166,883 synthesized (160,250 without buffers and ties: the size check fails); 182,058 after global routing | r04, 775d495; r05 |
 | Coverage | 90% of lines and branches | 100% of 727 lines and 227 branches, 34 unreachable case items left out with reasons | signoff coverage, 1e47093 |
