@@ -115,7 +115,24 @@ Diagnosis and next run
 M2 carries 31% of the global routes and most of the violations, while M5 and M6 carry 5% and M7 nothing.
 Global routing now keeps back 0.55 of M2's tracks and 0.40 of M3's, and 0.15 above (``flow/grt_pre.tcl``, commit a2ff5fa), so that it lifts wires to the upper layers and leaves the router room on M2.
 Detailed routing takes 10 threads, since 14 took the whole memory.
-The next run starts again from the clock-tree database of r05, with global routing and its repair (77 minutes here), and judges the layer usage at global routing before detailed routing starts.
+
+The new setting was tried at global routing alone, on the same clock-tree database, without the repair and the antenna step (``build/r05g``, commit a2ff5fa). M2's demand fell by 29% and M3's by 11%, M4 and M5 took the difference, the total wire length stayed within 0.1%, and there was still no overflow:
+
+==========  ===================  ===================
+Layer       Demand, r05          Demand, 0.55/0.40
+==========  ===================  ===================
+M2          475,954 (31.3%)      336,078 (39.9%)
+M3          573,432 (28.7%)      507,896 (33.1%)
+M4          178,166 (11.6%)      301,346 (17.5%)
+M5          71,434 (4.5%)        138,774 (7.7%)
+M6          51,687 (4.6%)        63,899 (5.0%)
+M7          5 (0.0%)             1,344 (0.1%)
+Wire        1,043,871 um         1,044,893 um
+==========  ===================  ===================
+
+The percentages are of each layer's capacity after the adjustment, so M2's share rises although its demand falls.
+Whether the router converges faster with it has not been tried.
+The next run starts again from the clock-tree database, with the repeater of commit e432a37, global routing and its repair (77 minutes here), and detailed routing.
 
 Clock tree report
 =================
