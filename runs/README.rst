@@ -18,6 +18,7 @@ r04  2026-12-20  775d495, deb47cd            clock tree       -123.2     -0.25  
 r05  2026-12-20  775d495, af59623            clock tree       -2.1       -0.01      -34.6      -         -      387 hold buffers
 r05  2026-12-21  af59623, e34a48e            global route     -0.1       -0.0001    +10.0      0         -      182,058 cells, 22,154.6 um2
 r05  2026-12-21  af59623, e34a48e            detailed route   not timed  not timed  not timed  0         41,696 stopped after the router's first pass
+r05  2026-12-21  a2ff5fa                     global route     not timed  not timed  not timed  0         -      trial of the M2 and M3 adjustment, no repair
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  =====  ====================================
 
 No run has finished detailed routing or reached a GDS yet.
