@@ -4,7 +4,7 @@
 #     openroad -no_splash -exit scripts/clock_report.tcl
 #
 # A register's latency is the midpoint of the early and late arrival of its
-# active clock edge, derates included, which is how the SDC's helper counts the
+# active clock edge, derates included, which is how the SDC's own procedure counts the
 # mean arrival that the port budgets start from.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -74,7 +74,7 @@ if {[dict size $unmodelled]} {
   stop "no Liberty model at this corner for [join [dict keys $unmodelled] {, }]"
 }
 
-# Constraints. With clock_tree_built set, the SDC's helper propagates the clock.
+# Constraints. With clock_tree_built set, the SDC's own procedure propagates the clock.
 set ::clock_tree_built 1
 if {[catch {read_sdc $root/constraints/srsc_func.sdc} message]} {
   stop "constraints/srsc_func.sdc can't be read ($message)"
