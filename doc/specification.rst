@@ -574,7 +574,7 @@ Figure line                                Meaning
 
 The project's own scripts cover what the sign-off command does not measure:
 
-* a scan shift simulation that shifts a pattern through every chain of the scan-inserted netlist and checks its length and polarity;
+* a scan shift simulation that shifts a pattern through every chain of the scan-inserted netlist and checks its length, its polarity and the place of every flop in it (``make scan-shift``; ``make scan-shift-selftest`` runs it on a broken netlist, which must fail);
 * a short four-state run in Icarus, in which no control output (``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``) is unknown after reset;
 * a check that holds the placed design and the flow's settings to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains, routing layers), run in CI;
 * the Vt mix of the final netlist against the 35% limit of SLVT;
