@@ -468,6 +468,10 @@ The tree builder does three things that we correct after it, in the flow's post-
 * The registers in and around the macro row sit at the ends of the longest branches, about 70 ps later than the mean. An SRAM whose buffer is fed there and comes out more than 25 ps later than the mean moves its buffer one level up the tree, next to the tree buffer that it now shares a net with. The SRAMs then come within about 60 ps of the mean, and the late channel registers help the read paths.
 * It balances a gated branch against the ungated registers only coarsely. On run r04 the top-K list gate's registers came 83 ps and the delay IDFT's 35 ps ahead of the ungated registers' mean at SS. Every gate whose registers are more than 15 ps early gets a delay buffer at its clock input, one per round, until none is.
 
+The SRAM's moved buffer drives the whole wire from the upper tree buffer to the macro's 25 fF clock pin, which gave 343 ps of slew at TT on run r05. A BUFx4 repeater therefore stays next to the macro where the buffer was.
+
+The sign-off holds clock pins to 60 ps at TT on this kit. On the tree builder's own tree, 24 of the 15,276 registers are over 55 ps at SS (at most 106 ps). The slowest clock nets on r05's tree are one level above the leaves and reach leaf buffers spread along the macro row over 65 to 155 µm. Copying those nets' buffers, one copy for each group of sinks, moves the long wire to the net above and costs setup and hold. In the tree builder, a buffer distance of 50 µm gave 49 registers over 55 ps, and clusters of at most 15 sinks within 30 µm brought the worst to 80 ps with 25 still over (trials of ``flow/cts_trial.tcl`` on r04's placement). The tree's clock-pin slew is an open item.
+
 Vt mix
 ------
 
