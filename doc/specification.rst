@@ -470,7 +470,7 @@ The tree builder does three things that we correct after it, in the flow's post-
 
 The SRAM's moved buffer drives the whole wire from the upper tree buffer to the macro's 25 fF clock pin, which gave 343 ps of slew at TT on run r05. A BUFx4 repeater therefore stays next to the macro where the buffer was.
 
-The sign-off holds clock pins to 60 ps at TT on this kit. On the tree builder's own tree, 24 of the 15,276 registers are over 55 ps at SS (at most 106 ps). The slowest clock nets on r05's tree are one level above the leaves and reach leaf buffers spread along the macro row over 65 to 155 µm. Copying those nets' buffers, one copy for each group of sinks, moves the long wire to the net above and costs setup and hold. In the tree builder, a buffer distance of 50 µm gave 49 registers over 55 ps, and clusters of at most 15 sinks within 30 µm brought the worst to 80 ps with 25 still over (trials of ``flow/cts_trial.tcl`` on r04's placement). The tree's clock-pin slew is an open item.
+The sign-off holds clock pins to 60 ps at TT on this kit. On the tree builder's own tree, 24 of the 15,276 registers are over 55 ps at SS (at most 106 ps). The slowest clock nets on r05's tree are one level above the leaves and reach leaf buffers spread along the macro row over 65 to 155 µm. Copying those nets' buffers, one copy for each group of sinks, moves the long wire to the net above and costs setup and hold. In the tree builder, a buffer distance of 50 µm gave 49 registers over 55 ps, and clusters of at most 15 sinks within 30 µm brought the worst to 80 ps with 25 still over (trials of ``flow/cts_trial.tcl`` on r04's placement). The tree's clock-pin slew is an open item. On the routed layout of run r06, with the sign-off's extraction, one register clock pin of 15,276 is over the limit at TT, at 84.6 ps.
 
 Vt mix
 ------
@@ -590,7 +590,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 775d495, the last commit that changed a file under rtl/.
-The bench, coverage and mutants pass on it, the sign-off's logic checks (design, equiv, rtl, structure, crossings) pass on the clock-tree netlist of run r05 and gatesim on its synthesized netlist, and the first full pass (run r05) took it through the clock tree and global routing into detailed routing without a finding in the RTL.
+The bench, coverage and mutants pass on it, the sign-off's logic checks (design, equiv, rtl, structure, crossings) and gatesim pass on the final netlist of run r06, the first routed layout, and the whole sign-off run on that layout found nothing in the RTL: its misses are in timing, clock slew, drop and routing.
 The size check's 2.7% miss is the one report that may still call for an RTL change, in the spatial DFT or the top-K.
 From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message names that reason.
 The outline derived above (46% starting utilization of synthesized cells and macros, 2:1) is built by the floorplan script from the synthesized area, so it stays as it is while the RTL does.

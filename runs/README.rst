@@ -19,9 +19,12 @@ r05  2026-12-20  775d495, af59623            clock tree       -2.1       -0.01  
 r05  2026-12-21  af59623, e34a48e            global route     -0.1       -0.0001    +10.0      0         -      182,058 cells, 22,154.6 um2
 r05  2026-12-21  af59623, e34a48e            detailed route   not timed  not timed  not timed  0         41,696 stopped after the router's first pass
 r05  2026-12-21  a2ff5fa                     global route     not timed  not timed  not timed  0         -      trial of the M2 and M3 adjustment, no repair
+r06  2026-12-21  970b37d on r05              global route     +0.1       0          +10.0      0         -      514 hold buffers more, SRAM clock repeaters
+r06  2026-12-21  970b37d on r05              detailed route   not timed  not timed  not timed  0         8      five passes, 2 h 25 min at 12 threads
+r06  2026-12-21  b644d09 (sign-off)          GDS, sign-off    -17.2      -0.38      -24.8      0         8      182,577 cells, 33,663 um2 with macros, 50%
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  =====  ====================================
 
-No run has finished detailed routing or reached a GDS yet.
+Run r06 is the first to finish detailed routing and reach a GDS; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the extracted layout.
 The r03 and r04 clock-tree rows are trials whose repair was stopped. Their WNS and TNS are after setup repair, and the r04 hold figure is where hold repair stood when it was stopped.
 The r05 rows give slack after the repair of their step, from placement parasitics after the clock tree and from global routes after global routing, with hold over both corners. Its DRC count is the router's own after its first pass, when it was stopped.
 
@@ -34,4 +37,5 @@ Records
 - `r03_cts_trial.rst`: the clock tree on r03, with the clock gates on a tree of their own and ``scan_en`` limiting the repair.
 - `r04_placed.rst`: the RTL fixes of r03's worst paths, placed at -9.5 ps, and the size check missed by 2.7%.
 - `r04_cts.rst`: the clock tree on r04 with ``scan_en`` given a static budget in the flow's constraints: setup repair converges, hold repair does not yet.
+- `r06_routed.rst`: r05's database routed to 8 router violations, streamed, and the first whole sign-off run in both modes: every miss with its figure, the worst paths per mode and corner, and the layout pictures.
 - `r05_routed.rst`: the first full pass, from r04's placement: SRAM clocks and clock gates balanced after the tree, hold repair converging, global routing without overflow, and detailed routing stopped after its first pass with 41,696 violations, most on M2.

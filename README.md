@@ -4,37 +4,39 @@ Sorrel-SRSC is the angle-delay SRS channel compressor of a 5G massive-MIMO baseb
 It takes one user port's channel estimate at a time (32 antenna ports by 64 frequency points, 16-bit I/Q, two samples per beat on a valid-only AXI4-Stream), turns it into 64 beams by a spatial DFT, corner-turns it through two ping-pong sets of four 256x128 SRAMs, transforms every beam into 64 delay taps, and reports the strongest taps of the first 32 delays with the matrix's total power on a second stream.
 It is one flat ASAP7 hard macro clocked at 1.0625 GHz (941 ps at SS), with eight `fakeram_256x128` macros, one matrix per 1,024 cycles and a fixed latency of 1,084 cycles.
 
-![Placed design, run r04](runs/r04_placed.png)
+![Routed design, run r06](runs/r06_routed.png)
 
-The placed design of run r04 (commit 775d495), which run r05 took on: spatial DFT in blue on the west, the macro row with its channels, the delay IDFT in purple around the row, power, top-K and output framer on the east.
+The routed design of run r06 (sign-off at commit b644d09), signal layers M2 to M7: the macro row across the middle, the spatial DFT on the west, the delay IDFT, power, top-K and output framer on the east.
 
 ## Status
 
 The block is **not signed off**.
 The RTL is frozen at commit 775d495.
-Run r05 (commits af59623 and e34a48e on the r04 placement) is the first full pass so far: the clock tree and global routing are done, with setup and hold met on the global routes, but detailed routing was stopped after its first pass with 41,696 violations, most of them on M2.
-No routed database, GDS or final netlist exists yet, so the layout, extraction, power, IR, DRC, LVS and timing checks of `signoff run` have not run, and the hand-off views have not been built.
+Run r06 is the first routed layout: r05's clock tree and global routes (commits af59623 and e34a48e on the r04 placement), SRAM clock repeaters and global routing again (970b37d), detailed routing capped at five passes, which left 8 violations, fill, the final report and the GDS.
+The first whole `signoff run` on it, in both modes at every corner, ends SIGNOFF FAIL: design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, drc, corners, parasitics, electrical, power, sdc, constrained and exceptions pass; size, slack, clocks, ir and lvs miss (see below and `signoff/pending`), and the ECO stage that should mend the last timing and routing misses has not run.
+Run r06 is not yet what `make` builds from a clean checkout, which builds the clock tree again from the placement; that flow has not run past global routing.
 The block is flat, so its own timing is the flat timing.
-What is closed and what is open stands in the table below and, with every figure, in `signoff/pending` and `runs/r05_routed.rst`.
+What is closed and what is open stands in the table below and, with every figure, in `signoff/pending` and `runs/r06_routed.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | -0.1 ps on one endpoint after repair on the global routes; not extracted or signed off | r05 global route, af59623 |
-| Hold | met at FF, 8 ps uncertainty | +10.0 ps over both corners after repair on the global routes; not extracted or signed off | r05 global route, af59623 |
-| Throughput | one matrix per 1,024 cycles, at least 512 per 0.5 ms slot | 1,024 cycles (518 per slot at 941 ps) | bench workload, 5a2076d |
-| Latency | fixed, at most 1,120 cycles | 1,084 for every matrix of every run | bench, 5a2076d |
-| Corner-turn stalls | 0 | 0 | bench workload, 5a2076d |
-| Outline | 2:1, 46% starting utilization | 372.06 x 186.03 um die, 46.0% | r04, 775d495; floorplan check on r05 |
-| Pins | input west, output east, clock, reset and scan south | as required, bit 0 southmost | floorplan check on r05, e34a48e |
-| Routing layers | M1 to M7 | global routing on M2 to M7, no overflow; detailed routing stopped after its first pass with 41,696 violations | r05, af59623 |
-| Vt mix | SLVT at most 35% of cells | 2.9% SLVT after global routing | r05, af59623 |
-| Clock tree | port registers within 30 ps of the mean; clock slew at most 60 ps at TT (sign-off) | port registers within 20 ps of the mean at SS, FF and TT; slew at TT 96 ps in the gated tree, and 343 ps at the SRAMs, which came to 52 ps with the repeater of e432a37 (placement parasitics) | r05 clock tree, af59623 and e432a37 |
-| Static IR drop | at most 2% per rail, SRAMs at 3 mW | not run | open |
-| Cells | about 52,000 as placed; at most 156,000 after synthesis, buffers and ties aside | 166,883 synthesized (160,250 without buffers and ties: the size check fails); 182,058 after global routing | r04, 775d495; r05 |
-| Coverage | 90% of lines and branches | 100% of 727 lines and 227 branches, 34 unreachable case items left out with reasons | signoff coverage, 1e47093 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | signoff mutants, c21fc45 and 1e47093 |
-| Scan | 8 balanced chains, every flop but the synchronizer's two | 8 chains of 1,909 or 1,910 flops, 15,274 of 15,276 flops; shift simulation passes | floorplan check and scan shift on r05's clock-tree netlist |
-| Sign-off | SIGNOFF PASS | not run on a layout: no routed database yet | open |
+| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup -17.2 ps at SS in func, 61 of 31,685 endpoints (-0.38 ns); met in shift and at TT and FF | r06 sign-off, b644d09 |
+| Hold | met at every corner, 8 ps uncertainty | -24.8 ps at SS (40 endpoints), -16.4 ps at TT (51), -22.1 ps at FF (362, SRAM write data), in both modes | r06 sign-off, b644d09 |
+| Throughput | one matrix per 1,024 cycles, at least 512 per 0.5 ms slot | 1,024 cycles (518 per slot at 941 ps) | bench, r06 sign-off |
+| Latency | fixed, at most 1,120 cycles | 1,084 for every matrix of every run | bench, r06 sign-off |
+| Corner-turn stalls | 0 | 0 | bench, r06 sign-off |
+| Outline | 2:1, 46% starting utilization | 372.06 x 186.03 um die, 46.0%; 50% after routing | r04, 775d495; floorplan check on r06 |
+| Pins | input west, output east, clock, reset and scan south | as required, bit 0 southmost | floorplan check on r06 |
+| Routing layers | M1 to M7 | routed on M2 to M7; 8 router violations left, one of them the short that lvs finds | r06 |
+| Vt mix | SLVT at most 35% of cells | 3.1% of 182,577 logic cells | vt-mix on r06, a85c105 |
+| Clock tree | port registers within 30 ps of the mean; clock slew at most 60 ps at TT (sign-off) | port registers within 17 ps (input) and 40 ps (output) of the mean at SS, within 22 ps at TT and FF; clock-pin slew at TT 84.6 ps at one of 15,276 register pins, the rest at most 60 | r06 sign-off and clock report, b644d09 |
+| Static IR drop | at most 2% per rail, SRAMs at 3 mW | 2.14% on VSS, 2.05% on VDD, next to the macro row | r06 sign-off, b644d09 |
+| Cells | about 52,000 as placed; at most 156,000 after synthesis, buffers and ties aside | 160,250 after synthesis without buffers and ties (the size check fails); 182,577 logic cells as routed | r04, 775d495; r06 |
+| Coverage | 90% of lines and branches | 100% of 727 lines and 227 branches, 34 unreachable case items left out with reasons | r06 sign-off, b644d09 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | r06 sign-off, b644d09 |
+| Scan | 8 balanced chains, every flop but the synchronizer's two | 8 chains of 1,909 or 1,910 flops, 15,274 of 15,276 flops; shift simulation passes on the final netlist | floorplan check and scan shift on r06 |
+| DRC, LVS | clean | drc passes; lvs finds one short | r06 sign-off, b644d09 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, ir, lvs and size miss | r06 sign-off, b644d09 |
 
 The cell count is three times the plan's estimate, and the plan's lane rule would then pick 2 lanes, which the locked throughput and latency limits do not allow; the design stays at 4 lanes and the conflict is listed in `signoff/pending` (see `runs/r03_placed.rst`).
 The size check misses its bar by 2.7% since the timing fixes of r04 (`runs/r04_placed.rst`).
@@ -42,7 +44,7 @@ The size check misses its bar by 2.7% since the timing fixes of r04 (`runs/r04_p
 ## RTL freeze
 
 The RTL is frozen at commit 775d495, the last commit that changed it.
-The bench, coverage, mutants and the sign-off's logic checks pass on it, and run r05 took it into detailed routing without a finding in the RTL; the size check's 2.7% miss is the one report that may still call for an RTL change.
+The bench, coverage, mutants and the sign-off's logic checks pass on it, and run r06 took it to a routed GDS and a whole sign-off run without a finding in the RTL (its misses are in timing, clock slew, drop and routing); the size check's 2.7% miss is the one report that may still call for an RTL change.
 From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 ## Running it
