@@ -31,6 +31,8 @@ The r05 rows give slack after the repair of their step, from placement parasitic
 Records
 =======
 
+``signoff.csv`` is written by ``signoff run --record`` (run r06, commit b644d09): the figures that the next run's record check compares with.
+
 - `r01_first_synthesis.rst`: the first full-size synthesis, three times the planned cell count, and the area cuts that followed.
 - `r02_ripple_adders.rst`: placed timing 440 ps short, traced to ABC's area-oriented mapping of adders and comparators.
 - `r03_placed.rst`: the placed design within 5% of the period, its floorplan, the early sign-off, and the choice of ``LANES``.

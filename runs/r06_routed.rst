@@ -117,9 +117,26 @@ Sign-off
 ``signoff run signoff/srsc.toml -D results=build/r06/results/asap7/srsc/base -j 12 --record`` at commit b644d09, on the routed database, its GDS and the synthesized netlist, in both modes (func and shift) at SS, TT and FF, on the one level ``srsc``.
 The block is flat, so its own timing is the flat timing.
 
-Checks that pass: design, bench (1,024 cycles a matrix, latency 1,084 cycles, no stall), coverage, mutants, gatesim (synthesized and final netlists), equiv, rtl, structure, crossings, placement, macros, grid, drc, corners, parasitics, electrical, power, sdc, constrained and exceptions; lock passes against the locked limits.
+The run took 90 minutes and ended:
+
+::
+
+    FAIL  routing      3 of 7 items passed, 5362 s
+            fail rules/Lef58EolKeepOut/M2: 6 in .../routing/violations.txt: _068188_ and net40723 at 126.630 146.952 um, ... and 3 more
+            fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VSS and net40723 at 126.713 146.324 um
+            fail rules/Short/M2: 1 in .../routing/violations.txt: _030336_ and _030742_ at 323.262 73.053 um
+            fail shorts: 1 shorts: _030336_ to _030742_ on M2 at 323.262 73.053 um
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    figures: ... die_area_um2=69214 core_area_um2=66822 cell_area_um2=22193 wire_length_um=7.7576e+05 power_mw=126.13 period_ns=0.941 setup_slack_ns=-0.017223 hold_slack_ns=-0.024823 timed_endpoints=63498 ...
+    SIGNOFF FAIL srsc (not signed off): 22 passed; failed: routing, ir, lvs, slack, clocks; open: size; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The routing check's markers are the router's own 8 violations, at two places; the lvs short is one of them.
+The run's pending list was still that of the unrouted layout, so its misses counted as failures; they are now listed in ``signoff/pending``, each with its figure, and ``runs/signoff.csv`` holds the run's figures for the next run's record check.
+
+Checks that pass: design, bench (1,024 cycles a matrix, latency 1,084 cycles, no stall), coverage, mutants, gatesim (synthesized and final netlists), equiv, rtl, structure, crossings, placement, macros, grid, drc, corners, parasitics, electrical, power, sdc, constrained, exceptions and goals; lock passes against the locked limits.
 The drc check ran the flow's deck on 145 of the die's 722 windows and left out 88,482 markers in the 16 rules that stock blocks break too, as the command does on this kit; lvs traced the GDS's metal to every pin with the SRAMs as black boxes.
-antenna, frozen and rebuilt are not applicable (the kit has no antenna rules; nothing is frozen; no rebuilt view is listed).
+antenna, frozen, rebuilt, levels, faults and record had nothing to judge (the kit has no antenna rules; nothing is frozen; no rebuilt view, hardened block or fault is listed; the record was written, not compared). The router's own antenna check found no violation.
 
 Misses:
 
@@ -188,3 +205,10 @@ Output registers (54)  +4.5 to +40.1 from the mean   -2.9 to +12.2              
 =====================  ============================  ============================  ============================
 
 The hand-off views were written from the final database, a session a corner (``flow/views.tcl``): ``srsc_slow.lib``, ``srsc_fast.lib`` and the abstract ``srsc.lef`` in ``build/r06/results/asap7/srsc/base/views``.
+
+Next
+====
+
+- The ECO stage (``flow/eco.tcl``) on r06's routed database: hold buffers on the SRAM write data and the scan links, the top-K setup path, the one slow clock pin, a larger SRAM repeater, and the router again around the 8 violations.
+- The drop is 0.14 points over next to the macro row: the straps there, or the feed points, are the next thing to read in the drop map.
+- ``make`` from a clean checkout has not run past global routing; its clock tree differs from r06's (e432a37's repeater instead of r06's step on r05's tree).

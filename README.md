@@ -13,7 +13,7 @@ The routed design of run r06 (sign-off at commit b644d09), signal layers M2 to M
 The block is **not signed off**.
 The RTL is frozen at commit 775d495.
 Run r06 is the first routed layout: r05's clock tree and global routes (commits af59623 and e34a48e on the r04 placement), SRAM clock repeaters and global routing again (970b37d), detailed routing capped at five passes, which left 8 violations, fill, the final report and the GDS.
-The first whole `signoff run` on it, in both modes at every corner, ends SIGNOFF FAIL: design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, drc, corners, parasitics, electrical, power, sdc, constrained and exceptions pass; size, slack, clocks, ir and lvs miss (see below and `signoff/pending`), and the ECO stage that should mend the last timing and routing misses has not run.
+The first whole `signoff run` on it, in both modes at every corner, took 90 minutes and ends SIGNOFF FAIL, since its misses were not yet listed as pending when it ran; they now are, each with its figure, in `signoff/pending`. 22 checks pass (design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, drc, corners, parasitics, electrical, power, sdc, constrained, exceptions, goals and lock); routing, lvs, slack, clocks and ir fail and size is open; antenna, frozen, rebuilt, levels, faults and record have nothing to judge. The routing and lvs misses are the router's last 8 violations, and the ECO stage that should mend them and the last timing misses has not run.
 Run r06 is not yet what `make` builds from a clean checkout, which builds the clock tree again from the placement; that flow has not run past global routing.
 The block is flat, so its own timing is the flat timing.
 What is closed and what is open stands in the table below and, with every figure, in `signoff/pending` and `runs/r06_routed.rst`.
@@ -29,14 +29,15 @@ What is closed and what is open stands in the table below and, with every figure
 | Pins | input west, output east, clock, reset and scan south | as required, bit 0 southmost | floorplan check on r06 |
 | Routing layers | M1 to M7 | routed on M2 to M7; 8 router violations left, one of them the short that lvs finds | r06 |
 | Vt mix | SLVT at most 35% of cells | 3.1% of 182,577 logic cells | vt-mix on r06, a85c105 |
-| Clock tree | port registers within 30 ps of the mean; clock slew at most 60 ps at TT (sign-off) | port registers within 17 ps (input) and 40 ps (output) of the mean at SS, within 22 ps at TT and FF; clock-pin slew at TT 84.6 ps at one of 15,276 register pins, the rest at most 60 | r06 sign-off and clock report, b644d09 |
+| Clock tree | port registers within 30 ps of the mean; clock slew at most 60 ps at TT (sign-off) | port registers within 17 ps (input) and 40 ps (output, over the 30 ps budget; within the sign-off's 5%) of the mean at SS, within 22 ps at TT and FF; clock-pin slew at TT 84.6 ps at one of 15,276 register pins, the rest at most 60 | r06 sign-off and clock report, b644d09 |
 | Static IR drop | at most 2% per rail, SRAMs at 3 mW | 2.14% on VSS, 2.05% on VDD, next to the macro row | r06 sign-off, b644d09 |
 | Cells | about 52,000 as placed; at most 156,000 after synthesis, buffers and ties aside | 160,250 after synthesis without buffers and ties (the size check fails); 182,577 logic cells as routed | r04, 775d495; r06 |
 | Coverage | 90% of lines and branches | 100% of 727 lines and 227 branches, 34 unreachable case items left out with reasons | r06 sign-off, b644d09 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | r06 sign-off, b644d09 |
 | Scan | 8 balanced chains, every flop but the synchronizer's two | 8 chains of 1,909 or 1,910 flops, 15,274 of 15,276 flops; shift simulation passes on the final netlist | floorplan check and scan shift on r06 |
-| DRC, LVS | clean | drc passes; lvs finds one short | r06 sign-off, b644d09 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, ir, lvs and size miss | r06 sign-off, b644d09 |
+| DRC, LVS, routing | clean | drc passes; routing finds the router's 8 violations and lvs the one short among them | r06 sign-off, b644d09 |
+| Power | (workload at the signed-off period) | 126.1 mW, each SRAM at 3 mW | r06 sign-off, b644d09 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, lvs, slack, clocks and ir fail, size open; 22 checks pass | r06 sign-off, b644d09 |
 
 The cell count is three times the plan's estimate, and the plan's lane rule would then pick 2 lanes, which the locked throughput and latency limits do not allow; the design stays at 4 lanes and the conflict is listed in `signoff/pending` (see `runs/r03_placed.rst`).
 The size check misses its bar by 2.7% since the timing fixes of r04 (`runs/r04_placed.rst`).
