@@ -211,4 +211,4 @@ Next
 
 - The ECO stage (``flow/eco.tcl``) on r06's routed database: hold buffers on the SRAM write data and the scan links, the top-K setup path, the one slow clock pin, a larger SRAM repeater, and the router again around the 8 violations.
 - The drop is 0.14 points over next to the macro row: the straps there, or the feed points, are the next thing to read in the drop map.
-- ``make`` from a clean checkout has not run past global routing; its clock tree differs from r06's (e432a37's repeater instead of r06's step on r05's tree).
+- ``make`` from a clean checkout has run only through global placement (in CI); its clock tree differs from r06's (e432a37's repeater instead of r06's step on r05's tree).

@@ -14,7 +14,7 @@ The block is **not signed off**.
 The RTL is frozen at commit 775d495.
 Run r06 is the first routed layout: r05's clock tree and global routes (commits af59623 and e34a48e on the r04 placement), SRAM clock repeaters and global routing again (970b37d), detailed routing capped at five passes, which left 8 violations, fill, the final report and the GDS.
 The first whole `signoff run` on it, in both modes at every corner, took 90 minutes and ends SIGNOFF FAIL, since its misses were not yet listed as pending when it ran; they now are, each with its figure, in `signoff/pending`. 22 checks pass (design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, drc, corners, parasitics, electrical, power, sdc, constrained, exceptions, goals and lock); routing, lvs, slack, clocks and ir fail and size is open; antenna, frozen, rebuilt, levels, faults and record have nothing to judge. The routing and lvs misses are the router's last 8 violations, and the ECO stage that should mend them and the last timing misses has not run.
-Run r06 is not yet what `make` builds from a clean checkout, which builds the clock tree again from the placement; that flow has not run past global routing.
+Run r06 is not yet what `make` builds from a clean checkout, which builds the clock tree again from the placement with the SRAM repeater of commit e432a37; from a clean checkout the flow has run through global placement (in CI), and its later stages only in the work folders of runs r05 and r06.
 The block is flat, so its own timing is the flat timing.
 What is closed and what is open stands in the table below and, with every figure, in `signoff/pending` and `runs/r06_routed.rst`.
 
