@@ -4,7 +4,7 @@ r06 first routed layout: detailed routing, GDS, sign-off
 
 Run r06 takes r05's globally routed database (RTL and placement of commit 775d495, clock tree and global routing of af59623 with the pins of e34a48e, ``runs/r05_routed.rst``) to a routed layout, a GDS and the first whole sign-off run in both modes.
 It ran in a work folder of its own (``build/r06``) with OpenROAD-flow-scripts' steps called one by one: the clock-slew step and global routing of commit 970b37d, detailed routing with 12 threads, the rest with 8.
-It is not what ``make`` builds from a clean checkout, which builds the clock tree again from the placement with the SRAM repeater of commit e432a37; r06 reuses r05's tree and global-route repair to reach a routed layout within one session.
+It is not what ``make`` builds from a clean checkout, which builds the clock tree again from the placement with the SRAM repeater of commit e432a37; r06 reuses r05's tree and global-route repair to reach a routed layout in about five hours.
 
 SRAM clock repeaters
 ====================
@@ -54,7 +54,7 @@ Repair (``TNS_END_PERCENT=20``, setup at SS, hold over both corners with the flo
 Detailed routing
 ================
 
-Detailed routing ran with 12 threads and was capped at four passes (``DETAILED_ROUTE_END_ITERATION=4``), without the antenna round after it (``SKIP_ANTENNA_REPAIR_POST_DRT=1``), so that it would end within the session however many violations were left; the flow's own setting is the router's default of 64 passes and one antenna round.
+Detailed routing ran with 12 threads and was capped (``DETAILED_ROUTE_END_ITERATION=4``, which gives five passes), without the antenna round after it (``SKIP_ANTENNA_REPAIR_POST_DRT=1``), so that it would end in bounded time however many violations were left; the flow's own setting is the router's default of 64 passes and one antenna round.
 Pin access took 11 minutes.
 The first pass took 42 minutes, 7.4 hours of CPU time and a peak of 47.8 GB (the machine's whole memory and some of a 24 GB swap file), and left 34,649 violations, 17% fewer than r05's first pass with the old adjustment, still mostly the end-of-line keep-out on M2:
 
