@@ -8,20 +8,24 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Extracted parasitics, read at each corner. The kit has one set of
-# extraction rules, so one SPEF serves both. The technology LEF gives the cut
-# layers no resistance, so they take the platform's via values (its
-# setRC.tcl), as the sign-off's extraction does.
-set tech [ord::get_db_tech]
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [$tech findLayer $layer] setResistance $ohms
+# Extracted parasitics, read at each corner. The extraction runs in a process
+# of its own (flow/eco_extract.tcl says why), on the database as routed and
+# again on the one that this stage writes.
+set eco_extract [file join [file dirname [file normalize [info script]]] eco_extract.tcl]
+proc eco_parasitics {odb spef} {
+  global eco_extract
+  set ::env(SRSC_ECO_EXTRACT_ODB) $odb
+  set ::env(SRSC_ECO_EXTRACT_SPEF) $spef
+  exec {*}$::env(OPENROAD_CMD) -no_splash $eco_extract >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "ECO: the extraction wrote no $spef"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
+file delete $::env(RESULTS_DIR)/5_4_eco_before.spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+eco_parasitics 5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # The constraints come after the parasitics: the port budgets count from the
 # register nearest the mean clock arrival, which is picked when they are read
@@ -126,12 +130,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Extracted again, for the report
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
-}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Extracted again, for the report, from the database just written
+eco_parasitics 5_route.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
 read_sdc $::env(SRSC_FLOW_SDC)
 puts "ECO: after"
 report_worst_slack -max
@@ -139,5 +141,3 @@ report_worst_slack -min
 report_tns
 puts [format "ECO: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" [expr {$setup_before * 1e12}] \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {$hold_before * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
