@@ -68,14 +68,14 @@ foreach inst $locked {
 check_placement -verbose
 
 # Nets of every cell that is new, moved or resized lose their wires, so that
-# the router connects them again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[info exists placed($name)] && $placed($name) eq $now} {
-    continue
-  }
+# the router connects them again. So do the nets of the cells beside them (in
+# the same row within 0.5 um, or in the row above or below and overlapping):
+# a new neighbour changes which of a cell's pin access points the router can
+# still use, and in run r08 the router stopped in its third pass with
+# DRT-1231 (a pin without an access point) on two scan flops whose wires the
+# stage had kept, after two passes of 32 minutes each.
+proc eco_add_nets {inst} {
+  upvar touched touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -83,7 +83,58 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
+set touched {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[info exists placed($name)] && $placed($name) eq $now} {
+    continue
+  }
+  lappend changed $inst
+  eco_add_nets $inst
+}
+set changed_nets [dict size $touched]
+
+# Cells by row (the row's bottom edge) and by a bin of 5 um along it
+set bin 5000
+array set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set b [expr {[$box xMin] / $bin}]} {$b <= [$box xMax] / $bin} {incr b} {
+    lappend cells([$box yMin],$b) $inst
+  }
+}
+set halo 500
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+    for {set b [expr {$x0 / $bin}]} {$b <= $x1 / $bin} {incr b} {
+      if {![info exists cells($y,$b)]} {
+        continue
+      }
+      foreach other $cells($y,$b) {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || $other eq $inst} {
+          continue
+        }
+        if {$y != [$box yMin] && ([$obox xMax] <= [$box xMin] || [$obox xMin] >= [$box xMax])} {
+          continue
+        }
+        incr neighbours
+        eco_add_nets $other
+      }
+    }
+  }
+}
+puts "ECO: [llength $changed] cells new, moved or resized, with $changed_nets nets; [dict size $touched] nets to route again with their neighbours' ($neighbours neighbour cells counted)"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -97,12 +148,12 @@ if {[dict size $touched] > 0} {
   if {[env_var_exists_and_non_empty dbProcessNode]} {
     lappend route_args -db_process_node $::env(dbProcessNode)
   }
-  # The router can stop with DRT-1231 (a pin without an access point) on a
-  # net that was not touched. That net loses its wires too, once, and the
-  # router runs again.
-  if {[catch {detailed_route {*}$route_args} message]} {
+  # Should the router still stop with DRT-1231 on a net whose wires were kept,
+  # that net loses its wires too, once, and the router runs again. The pins are
+  # named in the router's log, not in the error, so the log is kept.
+  if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
     set stuck {}
-    foreach {match inst_name} [regexp -all -inline {([^\s/]+)/[A-Za-z0-9_]+} $message] {
+    foreach {match inst_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $route_log] {
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL"} {
         continue
