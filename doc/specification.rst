@@ -513,6 +513,27 @@ A worker covers 7 by 7 global-routing cells of 0.57 µm and a 2 µm margin, abou
 That is at the memory of the 48 GB build machine, which therefore needs swap for the route stage until the peak is brought down; item ``dr_memory`` in ``signoff/pending`` holds it open.
 The flow preloads the allocator jemalloc in the route and ECO stages, which gives each batch's memory back when the batch ends (about 5 GB between batches, where glibc's allocator held the peak for the rest of the stage); it does not lower the peak itself.
 
+ECO stage
+---------
+
+The ECO stage (``flow/eco.tcl``) repairs the routed block on extracted parasitics, the sign-off's own kind of timing, and routes the block again.
+It reads the filled database of the route stage and writes ``5_route.odb``, so a rerun starts from the same routed database.
+
+* The extraction runs in an openroad process of its own (``flow/eco_extract.tcl``) that writes only a SPEF, on the platform's via resistances, and the stage reads that SPEF at both corners before the constraints, whose port budgets count from the register nearest the mean clock arrival.
+  The extractor rewrites every routed wire of the database it reads into its own order, dropping the router's patches and leaving segments of zero length, and the router reads such wires as broken: in run r08 the stage extracted in its own session, and its routing counted 3,864,813 violations and 10,517 broken nets in its first pass, where the same database routed again without extraction counted 431.
+  The stage therefore never extracts a database that it routes or writes; its report's extraction after the ECO reads the written database in a process of its own as well.
+* Setup is repaired first, then hold with a margin of 10 ps, both with the flow's settings.
+* Every cell that is neither new nor resized is locked during legalization, so only the ECO's own cells move, and every cell keeps the one site of padding on each side that every other detailed placement of the flow gives it.
+* Every signal net then loses its wires and keeps its global route, and the router routes the whole block again at its own pass count, as in the route stage, with one round of antenna repair. The stage fails, and writes no database, if the router ends with any violation.
+* Fill goes back in after routing.
+
+Routing only the touched nets again did not converge on this router (run r08).
+Given the route stage's filled database with no edit, it counted 431 violations in its first pass where the route stage had ended at 0.
+With the nets of the 547 changed cells destroyed, it stopped in its third pass with DRT-1231 (a pin without an access point) on two scan flops whose wires it had kept.
+With their neighbours' nets destroyed too (6,154 nets), it stopped again on one of the two pins, and after its fallback had taken that pin's nets as well it ended at 1,160 violations, its last 60 passes taking no time and changing nothing.
+The router has no incremental mode in this release: it reads the whole die and runs its first two passes over all of it (about 32 minutes each at 12 threads, with the route stage's peak memory), whatever the number of nets.
+The whole reroute costs about the route stage's time (1 h 46 min in run r08), and the extraction after it gives the slack that the stage hands on.
+
 Scan
 ====
 

@@ -1,5 +1,5 @@
 # ECO on the routed block: timing repaired against the extracted wires, the
-# cells that it adds or changes placed, and their nets routed again. It reads
+# cells that it adds or changes placed, and the block routed again. It reads
 # the filled database of the route stage and writes 5_route.odb, so a rerun
 # starts from the same routed database.
 
@@ -50,8 +50,13 @@ global_route -start_incremental
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# Only new and resized cells move in legalization; the rest stay locked, so
-# that their nets keep their wires
+# Only new and resized cells move in legalization; the rest stay locked.
+# Cells keep the site of padding on each side that every detailed placement of
+# the flow gives them (flow/place.mk), which the ECO's legalization left out
+# up to run r08: its new buffers then abutted their neighbours.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -67,115 +72,48 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets of every cell that is new, moved or resized lose their wires, so that
-# the router connects them again. So do the nets of the cells beside them (in
-# the same row within 0.5 um, or in the row above or below and overlapping):
-# a new neighbour changes which of a cell's pin access points the router can
-# still use, and in run r08 the router stopped in its third pass with
-# DRT-1231 (a pin without an access point) on two scan flops whose wires the
-# stage had kept, after two passes of 32 minutes each.
-proc eco_add_nets {inst} {
-  upvar touched touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set touched {}
-set changed {}
+# Every signal net loses its wires and keeps its global route, and the router
+# routes the whole block again, as in the route stage. Routing only the
+# touched nets did not converge on this router (run r08, runs/r08_make.rst):
+# given the route stage's filled database again with no edit, it counted 431
+# violations in its first pass where the route stage had ended at 0; with the
+# ECO's nets destroyed it stopped twice on DRT-1231 at a pin whose wires it
+# had kept, and once ended at 1,160 violations, its last 60 passes taking no
+# time and changing nothing.
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[info exists placed($name)] && $placed($name) eq $now} {
+  if {![info exists placed($name)] || $placed($name) ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
+  }
+}
+set nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  lappend changed $inst
-  eco_add_nets $inst
-}
-set changed_nets [dict size $touched]
-
-# Cells by row (the row's bottom edge) and by a bin of 5 um along it
-set bin 5000
-array set cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set b [expr {[$box xMin] / $bin}]} {$b <= [$box xMax] / $bin} {incr b} {
-    lappend cells([$box yMin],$b) $inst
-  }
-}
-set halo 500
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set height [expr {[$box yMax] - [$box yMin]}]
-  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-    for {set b [expr {$x0 / $bin}]} {$b <= $x1 / $bin} {incr b} {
-      if {![info exists cells($y,$b)]} {
-        continue
-      }
-      foreach other $cells($y,$b) {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || $other eq $inst} {
-          continue
-        }
-        if {$y != [$box yMin] && ([$obox xMax] <= [$box xMin] || [$obox xMin] >= [$box xMax])} {
-          continue
-        }
-        incr neighbours
-        eco_add_nets $other
-      }
-    }
-  }
-}
-puts "ECO: [llength $changed] cells new, moved or resized, with $changed_nets nets; [dict size $touched] nets to route again with their neighbours' ($neighbours neighbour cells counted)"
-dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr nets
   }
 }
+puts "ECO: $changed cells new, moved or resized; the wires of all $nets routed signal nets destroyed, their global routes kept"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-if {[dict size $touched] > 0} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty dbProcessNode]} {
-    lappend route_args -db_process_node $::env(dbProcessNode)
-  }
-  # Should the router still stop with DRT-1231 on a net whose wires were kept,
-  # that net loses its wires too, once, and the router runs again. The pins are
-  # named in the router's log, not in the error, so the log is kept.
-  if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-    set stuck {}
-    foreach {match inst_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $route_log] {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          lappend stuck [$net getName]
-        }
-      }
-    }
-    if {![string match *DRT-1231* $message] || [llength $stuck] == 0} {
-      error $message
-    }
-    puts "ECO: DRT-1231, [llength $stuck] more nets to route again: $stuck"
-    detailed_route {*}$route_args
-  }
-  if {[repair_antennas]} {
-    detailed_route {*}$route_args
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty dbProcessNode]} {
+  lappend route_args -db_process_node $::env(dbProcessNode)
+}
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+set violations [detailed_route_num_drvs]
+puts "ECO: the router ended with $violations violations"
+if {$violations > 0} {
+  error "ECO: the router ended with $violations violations (reports/5_4_eco_drc.rpt); the stage writes no database"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
