@@ -6,32 +6,34 @@ One row for each run of the flow that decided something.
 Timing is at the slow corner under the flow's constraints (5% derates, 28 ps setup uncertainty, scan flops and clock gates in), with ideal clocks before the clock tree; hold is at the fast corner before hold repair.
 Areas are standard-cell areas from synthesis; the macros add 11,235.8 um2.
 
-===  ==========  ==========================  ===============  =========  =========  =========  ========  =====  ====================================
-Run  Date        Commit                      Stage reached    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC    Area
-===  ==========  ==========================  ===============  =========  =========  =========  ========  =====  ====================================
-r01  2026-12-20  afd7422 (first full RTL)    floorplan        not timed  not timed  not timed  -         -      157,608 instances, 20,036.6 um2
-r02  2026-12-20  2b44b4a (RTL), f4f78c5      detailed place   -439.7     -692.9     -6.2       -         -      124,276 cells, 16,180.6 um2
-r03  2026-12-20  3937524                     detailed place   -40.4      -7.3       -5.0       -         -      146,600 cells, 17,714.3 um2
-r03  2026-12-20  3937524                     clock tree       -142.8     -422.5     not read   -         -      repair stopped after 700 iterations
-r04  2026-12-20  775d495                     detailed place   -9.5       -0.1       -5.8       -         -      166,883 cells, 19,500.4 um2
-r04  2026-12-20  775d495, deb47cd            clock tree       -123.2     -0.25      -83.2      -         -      hold repair stopped, 8,914 hold buffers
-r05  2026-12-20  775d495, af59623            clock tree       -2.1       -0.01      -34.6      -         -      387 hold buffers
-r05  2026-12-21  af59623, e34a48e            global route     -0.1       -0.0001    +10.0      0         -      182,058 cells, 22,154.6 um2
-r05  2026-12-21  af59623, e34a48e            detailed route   not timed  not timed  not timed  0         41,696 stopped after the router's first pass
-r05  2026-12-21  a2ff5fa                     global route     not timed  not timed  not timed  0         -      trial of the M2 and M3 adjustment, no repair
-r06  2026-12-21  970b37d on r05              global route     +0.1       0          +10.0      0         -      514 hold buffers more, SRAM clock repeaters
-r06  2026-12-21  970b37d on r05              detailed route   not timed  not timed  not timed  0         8      five passes, 2 h 25 min at 12 threads
-r06  2026-12-21  b644d09 (sign-off)          GDS, sign-off    -17.2      -0.38      -24.8      0         8      182,577 cells, 33,663 um2 with macros, 50%
-r07  2026-12-21  28879c2 (make, clean)       detailed place   +0.2       0          not read   -         -      from a clean build/, every stage keyed on content
-r07  2026-12-21  28879c2 (make, clean)       clock tree       -0.7       -0.0007    +7.1       -         -      2,602 hold buffers, fitted clock wire model
-r07  2026-12-21  28879c2 (make, clean)       global route     +0.1       0          +10.0      0         -      1,354 hold buffers more, 1,091,921 um, 60 min
-r08  2026-12-21  c87ad32 (make, clean)       global route     +0.1       0          +10.0      0         -      as r07 in every stage; 2 h 1 min from clean
-r08  2026-12-21  7f3c2d0 (make signoff)      detailed route   -13.6      -0.03      -27.1      0         0      six passes, 1 h 46 min at 12 threads, 47.6 GB
-===  ==========  ==========================  ===============  =========  =========  =========  ========  =====  ====================================
+===  ==========  ==========================  ===============  =========  =========  =========  ========  ======  ====================================
+Run  Date        Commit                      Stage reached    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC     Area
+===  ==========  ==========================  ===============  =========  =========  =========  ========  ======  ====================================
+r01  2026-12-20  afd7422 (first full RTL)    floorplan        not timed  not timed  not timed  -         -       157,608 instances, 20,036.6 um2
+r02  2026-12-20  2b44b4a (RTL), f4f78c5      detailed place   -439.7     -692.9     -6.2       -         -       124,276 cells, 16,180.6 um2
+r03  2026-12-20  3937524                     detailed place   -40.4      -7.3       -5.0       -         -       146,600 cells, 17,714.3 um2
+r03  2026-12-20  3937524                     clock tree       -142.8     -422.5     not read   -         -       repair stopped after 700 iterations
+r04  2026-12-20  775d495                     detailed place   -9.5       -0.1       -5.8       -         -       166,883 cells, 19,500.4 um2
+r04  2026-12-20  775d495, deb47cd            clock tree       -123.2     -0.25      -83.2      -         -       hold repair stopped, 8,914 hold buffers
+r05  2026-12-20  775d495, af59623            clock tree       -2.1       -0.01      -34.6      -         -       387 hold buffers
+r05  2026-12-21  af59623, e34a48e            global route     -0.1       -0.0001    +10.0      0         -       182,058 cells, 22,154.6 um2
+r05  2026-12-21  af59623, e34a48e            detailed route   not timed  not timed  not timed  0         41,696  stopped after the router's first pass
+r05  2026-12-21  a2ff5fa                     global route     not timed  not timed  not timed  0         -       trial of the M2 and M3 adjustment, no repair
+r06  2026-12-21  970b37d on r05              global route     +0.1       0          +10.0      0         -       514 hold buffers more, SRAM clock repeaters
+r06  2026-12-21  970b37d on r05              detailed route   not timed  not timed  not timed  0         8       five passes, 2 h 25 min at 12 threads
+r06  2026-12-21  b644d09 (sign-off)          GDS, sign-off    -17.2      -0.38      -24.8      0         8       182,577 cells, 33,663 um2 with macros, 50%
+r07  2026-12-21  28879c2 (make, clean)       detailed place   +0.2       0          not read   -         -       from a clean build/, every stage keyed on content
+r07  2026-12-21  28879c2 (make, clean)       clock tree       -0.7       -0.0007    +7.1       -         -       2,602 hold buffers, fitted clock wire model
+r07  2026-12-21  28879c2 (make, clean)       global route     +0.1       0          +10.0      0         -       1,354 hold buffers more, 1,091,921 um, 60 min
+r08  2026-12-21  c87ad32 (make, clean)       global route     +0.1       0          +10.0      0         -       as r07 in every stage; 2 h 1 min from clean
+r08  2026-12-21  7f3c2d0 (make signoff)      detailed route   -13.6      -0.03      -27.1      0         0       six passes, 1 h 46 min at 12 threads, 47.6 GB
+r08  2026-12-21  f54f5f6 (make eco)          ECO routing      not timed  not timed  not timed  -         463     extraction apart; stopped on DRT-1231 in pass 3
+r08  2026-12-21  36afd11 (make eco)          ECO routing      +0.8       0          +5.4       -         1,160   6,154 nets rerouted; 59 passes without change
+===  ==========  ==========================  ===============  =========  =========  =========  ========  ======  ====================================
 
 Run r06 is the first to finish detailed routing and reach a GDS; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the extracted layout.
 The r03 and r04 clock-tree rows are trials whose repair was stopped. Their WNS and TNS are after setup repair, and the r04 hold figure is where hold repair stood when it was stopped.
-The r08 detailed-route row gives the ECO stage's own extraction of the routed layout before its repair (setup at SS on 8 endpoints, hold the worst over SS and FF), which matched the sign-off's figures on r06; its DRC count is the router's own.
+The r08 ECO rows give the stage's extraction after its repair and rerouting (setup at SS, hold the worst over SS and FF) and the router's own count at its end; the first ECO run, which extracted in the session that it routed, crashed and has no row. The r08 detailed-route row gives the ECO stage's own extraction of the routed layout before its repair (setup at SS on 8 endpoints, hold the worst over SS and FF), which matched the sign-off's figures on r06; its DRC count is the router's own.
 The r05 rows give slack after the repair of their step, from placement parasitics after the clock tree and from global routes after global routing, with hold over both corners. Its DRC count is the router's own after its first pass, when it was stopped.
 
 Records
@@ -47,5 +49,5 @@ Records
 - `r04_cts.rst`: the clock tree on r04 with ``scan_en`` given a static budget in the flow's constraints: setup repair converges, hold repair does not yet.
 - `r06_routed.rst`: r05's database routed to 8 router violations, streamed, and the first whole sign-off run in both modes: every miss with its figure, the worst paths per mode and corner, and the layout pictures.
 - `r07_make.rst`: the first ``make`` from a clean checkout with a fix at the cause of each of r06's misses (clock wire model fitted to extraction, gate and port-register balancing, clock-slew sizing, scan-flop sizing, denser M8, SRAM power counted once, padded placement), to global routing; the router's memory measured.
-- `r08_make.rst`: make from a clean build/ into detailed routing (0 violations at the router's own pass count), the router's memory and why it peaks at 47.6 GB, and the ECO stage's first run inside make.
+- `r08_make.rst`: make from a clean build/ into detailed routing (0 violations at the router's own pass count), the router's memory and why it peaks at 47.6 GB, and the ECO stage's three runs inside make: the extraction that broke the routed wires, a stop on DRT-1231, and a reroute of the touched nets that stalled at 1,160 violations while the repair held (+0.8/+5.4 ps).
 - `r05_routed.rst`: the first full pass, from r04's placement: SRAM clocks and clock gates balanced after the tree, hold repair converging, global routing without overflow, and detailed routing stopped after its first pass with 41,696 violations, most on M2.

@@ -114,3 +114,59 @@ A diagnostic run then gave the route stage's routed database (``5_3_fillcell.odb
 Its first pass ended at 431 violations, all metal spacing (217 on M1, 213 on M2, 1 on M3), against 3,864,813 in the ECO stage (132 against 1,503,872 at 30%), in 32 min 37 s and with a peak of 47.8 GB.
 So reading and routing the routed wires again is not what floods the ECO's pass: one of its edits is (removing the fill, the incremental global routing around the 1,084 nets, the legalization of the 431 new buffers, or the wires destroyed), and finding which is the next step for ``eco_stage``.
 The 431 spacing violations on an unchanged layout, and the incremental pass's peak near 48 GB even with nothing to route, are findings of their own for the same item and for ``dr_memory``.
+
+ECO stage: the cause, and two more runs
+=======================================
+
+The cause of the flood is the stage's own extraction.
+``extract_parasitics`` rewrites every routed wire of the database that it reads into the extractor's own order: a ``write_def`` of the route stage's ``5_3_fillcell.odb`` before and after it, in one session, differed on 4,091,068 lines, and the router's patches (``RECT`` shapes in the wires) fell from 291,198 to 158.
+The ECO stage had extracted in the session that it then routed, and the router read those wires as broken, which gave the 3,864,813 violations, the zero-length segments of ``Error2: bp.y() >= ep.y()`` and the 10,517 broken nets of the first run; the diagnostic run, which did not extract, counted 431.
+The stage now extracts in an openroad process of its own that writes only a SPEF (``flow/eco_extract.tcl``, commit f54f5f6), and writes its database before the report's extraction after the ECO, which also reads the written database in a process of its own.
+
+Second run (``make eco`` at f54f5f6, 12 threads, jemalloc, 20:14 to 21:37): the extraction and the repair gave the first run's figures exactly (setup -13.56 ps, hold -27.07 ps, 4 Vt swaps and 431 hold buffers, 1,084 nets).
+The router's first pass now counted 411 violations at 30% (1,503,872 before) and ended at 1,128, the second at 463, each in about 32 minutes over the whole die, with a peak of 47.3 GB (the router's figure) and up to 5.6 GB in the swap file:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 1128.
+    [INFO DRT-0267] cpu time = 06:07:03, elapsed time = 00:32:27, memory = 3464.65 (MB), peak = 47296.39 (MB)
+    [INFO DRT-0199]   Number of violations = 463.
+    [INFO DRT-0267] cpu time = 06:08:48, elapsed time = 00:32:47, memory = 4011.16 (MB), peak = 47296.39 (MB)
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin u_spatial_dft.g_half\[0\].g_slot\[10\].slot_data\[39\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin u_spatial_dft.g_product_row\[2\].g_product\[2\].g_w0.re_delayed\[11\]$_DFF_P_/SI does not have access point
+    Error: eco.tcl, 128 DRT-1231
+
+In its third pass, which visits only the workers with violations, the router stopped on two scan flops whose wires the stage had kept.
+The stage's fallback for DRT-1231 looked for the pins in the error's text, which names none, so it gave up after 1 h 22 min.
+In a trial that made the same edits and then ran ``pin_access`` alone, every signal pin of a standard cell had a preferred access point, these two flops' pins included, so what the router lacked in its third pass does not show in the database; why it lacked it is not known.
+The stage now takes the nets of the cells beside every new, moved or resized cell as well (same row within 0.5 um, rows above and below), since a new neighbour changes which access points a cell can still use, and its fallback reads the pins from the router's log (commit 36afd11).
+
+Third run (``make eco`` at 36afd11, 12 threads, jemalloc, from 22:02): the same extraction and repair (547 cells new, moved or resized, 1,084 nets), and with the neighbours 6,154 nets lost their wires (2,415 neighbouring cells), among them nets of many pins such as the clock leaves beside the new cells.
+The router's first pass counted 12,519 violations (1,128 with the changed cells' nets alone) and its second 1,367, in 31 and 40 minutes; in its third pass it stopped again with DRT-1231, now only on ``u_spatial_dft.g_product_row[2].g_product[2].g_w0.re_delayed[11]$_DFF_P_/SI``, the pin that had stopped the second run too.
+The fallback read the pin from the log, took the wires of its three routed nets (``_012661_``, ``u_spatial_dft.g_product_row[2].g_product[2].re[11]`` and ``_004688_``) and ran the router again from the stage's edited database, at 23:38:
+
+::
+
+    ECO: DRT-1231, 3 more nets to route again: _012661_ {u_spatial_dft.g_product_row\[2\].g_product\[2\].re\[11\]} _004688_
+
+That routing counted 13,696, 2,526, 1,946, 1,176 and 1,160 violations in its first five passes (35 min 50 s, 32 min 23 s, 13 min 31 s, 7 min 57 s and 2 min 24 s), without a DRT-1231, and then ran its remaining 59 passes in no time at all with the count unchanged, ending at 1,160 (DRT's own report, ``reports/5_4_eco_drc.rpt``): 276 end-of-line keep-outs on M2 between signal nets, 241 rechecks on M2 and M3, 443 metal spacings, most of them on M1 and M2 between clock nets and the VDD or VSS rails, 56 shorts, and the rest end-of-line and cut spacings.
+The whole routing took 1 h 32 min, the router's peak stayed 47.7 GB, and the machine's swap reached 12.8 GB (part of it while a 3-thread memory trial ran beside the second routing, stopped at once).
+The stage then had no check on the router's count, so it went on: no antenna violation, fill, ``5_route.odb`` written, and the extraction after the ECO:
+
+::
+
+    ECO: after
+    worst slack max 0.83
+    worst slack min 5.41
+    tns max 0.00
+    ECO: setup -13.6 -> 0.8 ps, hold -27.1 -> 5.4 ps
+
+``make eco`` took 3 h 9 min 21 s and wrote its stamp, so ``make`` counted a layout with 1,160 router violations as the ECO's result; no finish, GDS or sign-off ran from it.
+The repair itself holds on the extracted layout after rerouting (setup +0.83 ps, hold +5.41 ps, from -13.56 and -27.07), so the repair is sound and the routing is what fails.
+
+What follows from the three runs (commit c331482):
+
+* Routing only the touched nets does not converge on this router: a routed database read again counts 431 violations on an unchanged layout, the router stopped twice on a pin whose wires it had kept, and once it had rerouted what it could, 59 passes changed nothing.
+* The stage now destroys the wires of every signal net, keeps the global routes, and routes the whole block again as the route stage does (about 1 h 46 min and the route stage's peak memory at 12 threads), after a legalization that keeps the flow's one-site padding, which the ECO's own legalization had left out so that its new buffers abutted their neighbours.
+* It stops with an error, writing no database, when the router ends with any violation, so ``make`` can no longer count a layout with router violations as the ECO's result. This check has not yet been seen to fail, since the stage has not run in this form.

@@ -15,11 +15,11 @@ The RTL is frozen at commit 775d495.
 The figures below are from run r06, the last whole sign-off run (commit b644d09), unless a row names run r07 or r08.
 Run r06 was built by hand in a work folder from an older clock tree; it is not what `make` builds.
 
-Run r08 (synthesis to global routing at commit c87ad32, routing and ECO at 7f3c2d0) is `make` from a clean `build/` with every stage keyed on its inputs' content (`runs/r08_make.rst`), carrying run r07's fix at the cause of each of r06's misses (`runs/r07_make.rst`): a clock wire model fitted to r06's extraction, gate and port-register balancing and clock-slew sizing after the tree, scan flops sizable by repair, a denser M8 mesh, the SRAMs' power counted once, and padded detailed placement for M2 pin access.
+Run r08 (synthesis to global routing at commit c87ad32, routing at 7f3c2d0) is `make` from a clean `build/` with every stage keyed on its inputs' content (`runs/r08_make.rst`), carrying run r07's fix at the cause of each of r06's misses (`runs/r07_make.rst`): a clock wire model fitted to r06's extraction, gate and port-register balancing and clock-slew sizing after the tree, scan flops sizable by repair, a denser M8 mesh, the SRAMs' power counted once, and padded detailed placement for M2 pin access.
 Synthesis to global routing repeated r07 exactly (2 h 1 min), and detailed routing reached **0 violations** at the router's own pass count (six passes, 1 h 46 min at 12 threads), where r06 was stopped at 8.
-The ECO stage's extraction of that routed layout read setup -13.56 ps on 8 endpoints and hold -27.07 ps, and its repair took them to +0.82 and +10.03 ps, but its incremental routing of the 1,084 touched nets **failed**: the router's first pass counted 3.9 million violations over the whole die and openroad crashed in its connectivity check, so `make signoff` stopped at the ECO stage. The same routed database routed again without any edit ended that pass at 431 violations, so one of the ECO's edits is the cause, not yet found.
-The router peaks at 47.6 GB (48.0 GB of this 48.3 GB machine in use, 0.8 GB to a swap file), and the ECO stage's routing at 47.4 GB with 9.5 GB more in swap: a machine of this kind without swap does not yet run the route and ECO stages (`dr_memory`; the cause and the next attempt are in `runs/r08_make.rst`).
-The GDS, the views and the sign-off run of that make have not run yet, so none of r07's fixes is yet proven by the sign-off on a routed layout.
+The ECO stage ran three times inside `make` on that routed layout (at commits 7f3c2d0, f54f5f6 and 36afd11; `runs/r08_make.rst`). Its repair on extraction works: setup -13.56 ps and hold -27.07 ps before, **+0.83 ps and +5.41 ps** on the extracted layout after 4 Vt swaps, 431 hold buffers and rerouting (run r08, 36afd11). Its routing does not yet: the first run extracted in the session that it then routed, which rewrote every routed wire, and crashed (fixed in f54f5f6: the extraction now runs in a process of its own); the second stopped in the router's third pass on DRT-1231 at a pin whose wires it had kept; the third, rerouting the neighbours' nets as well, stopped there again and after its fallback ended at **1,160 router violations**, its last 59 passes changing nothing. Routing only the touched nets does not converge on this router, so the stage now routes the whole block again from the kept global routes after a padded legalization, and stops on any router violation (c331482); that form has **not run yet**.
+The router peaks at 47.6 GB (48.0 GB of this 48.3 GB machine in use, 0.8 GB to a swap file), and the ECO stage's routing, which also runs its first two passes over the whole die, at 47.3 GB with up to 5.6 GB in swap (second ECO run; 47.7 GB in the third): a machine of this kind without swap does not yet run the route and ECO stages (`dr_memory`; the cause and the next attempt are in `runs/r08_make.rst`).
+The finish, the GDS, the views and the sign-off run of that make have not run yet, so none of r07's fixes is yet proven by the sign-off on a routed layout.
 What is open stands, each with its figure, in `signoff/pending`:
 
 | Pending row | Figure |
@@ -27,8 +27,8 @@ What is open stands, each with its figure, in `signoff/pending`:
 | `srsc:slack` | r06 sign-off: setup -17.2 ps at SS, hold -24.8 ps at SS, -16.4 ps at TT and -22.1 ps at FF; r08 before ECO (the ECO's extraction): setup -13.56 ps, hold -27.07 ps |
 | `srsc:clocks` | r06 sign-off: clock-pin slew 84.6 ps at TT at one of 15,276 register pins; r08 not yet read |
 | `srsc:routing`, `srsc:lvs` | r06 sign-off: 8 router violations after a capped router, one of them a short; r08 routed to 0, not yet read by the sign-off |
-| `eco_stage` | failed on r08 in its incremental routing (3.9 million violations, crash); repair figures above |
-| `make_flow` | r08 ran from clean through detailed routing (0 violations) and stopped at the ECO stage; GDS, views and sign-off not yet |
+| `eco_stage` | r08: repair on extraction to +0.83/+5.41 ps, but rerouting the touched nets ended at 1,160 router violations (third run); the whole-block reroute of c331482 not yet run |
+| `make_flow` | r08 ran from clean through detailed routing (0 violations); no ECO layout without router violations yet, so no GDS, views or sign-off from make |
 | `clock_report` | r06: output registers 40.1 ps after the mean (30 ps budget), clock-pin slew 84.6 ps (registers) and 71.9 ps (SRAMs) at TT |
 | `dr_memory` | the router peaks at 47.6 GB whatever the thread count (r08), at this machine's memory |
 
