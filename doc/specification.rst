@@ -510,7 +510,7 @@ The route and ECO stages run the router at 12 threads; every other stage runs at
 The router's memory sets what machine the flow needs.
 It splits each pass into four checkerboard phases and each phase into batches of at most 1,024 workers, a figure fixed in the router, and each worker keeps its data until its whole batch has routed.
 A worker covers 7 by 7 global-routing cells of 0.57 µm and a 2 µm margin, about 1,100 workers make a phase on this die, and a full batch of them held up to 43 GB above the router's 4.5 GB of design data in run r08 (peak 47.6 GB, at 12 threads), so the peak follows the die and its densest batch rather than the thread count (47.6 GB at 14 threads in run r05, 47.8 GB at 12 in run r06).
-That is at the memory of the 48 GB build machine, which therefore needs swap for the route stage until the peak is brought down; item ``dr_memory`` in ``signoff/pending`` holds it open.
+That is at the memory of the 48 GB build machine, which therefore needs swap for the route and ECO stages until the peak is brought down; item ``dr_memory`` in ``signoff/pending`` holds it open. Trials with 3 threads and with global-routing cells of half the step (run r08) did not bring it clearly down, and the half step doubled the first pass's time.
 The flow preloads the allocator jemalloc in the route and ECO stages, which gives each batch's memory back when the batch ends (about 5 GB between batches, where glibc's allocator held the peak for the rest of the stage); it does not lower the peak itself.
 
 ECO stage

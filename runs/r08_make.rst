@@ -170,3 +170,23 @@ What follows from the three runs (commit c331482):
 * Routing only the touched nets does not converge on this router: a routed database read again counts 431 violations on an unchanged layout, the router stopped twice on a pin whose wires it had kept, and once it had rerouted what it could, 59 passes changed nothing.
 * The stage now destroys the wires of every signal net, keeps the global routes, and routes the whole block again as the route stage does (about 1 h 46 min and the route stage's peak memory at 12 threads), after a legalization that keeps the flow's one-site padding, which the ECO's own legalization had left out so that its new buffers abutted their neighbours.
 * It stops with an error, writing no database, when the router ends with any violation, so ``make`` can no longer count a layout with router violations as the ECO's result. This check has not yet been seen to fail, since the stage has not run in this form.
+
+Router memory: two more trials
+==============================
+
+Both on the grt stage's database of this run (``5_1_grt.odb``, the route stage's own input), first pass only, jemalloc, with the process's peak resident size sampled every 10 s; neither is part of the flow.
+
+* The flow's grid at 3 threads, to see whether fewer threads lower the peak: run beside the ECO's second routing and stopped after 11 minutes, before 10% of the pass, when the machine ran short. It had reached 13.1 GB by then, where the route stage at 12 threads stood at 16.8 GB at 10%, so a quarter of the threads does not give anything like a quarter of the memory, as the batching explains.
+* Global-routing cells of half the step (0.285 um) at 12 threads, the route stage's count, so that its figures compare with the route stage's own (16.8 GB at 10%, 29.1 GB at 20%, 6,400 violations at 30% after 7 min 42 s, first-phase peak 33.6 GB):
+
+=====  ===========  ===========  ==========================
+Pass   Elapsed      Violations   Peak resident so far
+=====  ===========  ===========  ==========================
+10%    4 min 22 s   3,671        24.7 GB
+20%    8 min 42 s   9,051        24.7 GB
+30%    14 min 55 s  17,850       28.2 GB
+=====  ===========  ===========  ==========================
+
+The first 10% ran beside the last step of a CI rehearsal; the rest had the machine to itself.
+The half step took about twice the route stage's time for the same share of the pass and left nearly three times its violations at 30%, for a peak some 16% under the flow grid's first phase; the route stage's peak came in its fourth phase (47.6 GB), which this trial did not reach before it was stopped for the session's end.
+It is not a fix for ``dr_memory``: it would lengthen the longest stage by about an hour for a small saving, with many more violations for the later passes to clear.
