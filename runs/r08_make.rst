@@ -185,8 +185,11 @@ Pass   Elapsed      Violations   Peak resident so far
 10%    4 min 22 s   3,671        24.7 GB
 20%    8 min 42 s   9,051        24.7 GB
 30%    14 min 55 s  17,850       28.2 GB
+40%    20 min 20 s  22,849       29.0 GB
+50%    26 min 40 s  30,934       32.7 GB
 =====  ===========  ===========  ==========================
 
 The first 10% ran beside the last step of a CI rehearsal; the rest had the machine to itself.
-The half step took about twice the route stage's time for the same share of the pass and left nearly three times its violations at 30%, for a peak some 16% under the flow grid's first phase; the route stage's peak came in its fourth phase (47.6 GB), which this trial did not reach before it was stopped for the session's end.
-It is not a fix for ``dr_memory``: it would lengthen the longest stage by about an hour for a small saving, with many more violations for the later passes to clear.
+The route stage had reached 50% in 13 min 22 s with 11,469 violations.
+The half step took twice the route stage's time for the same share of the pass and left nearly three times its violations, and its peak through half the pass (32.7 GB) is about the flow grid's first-phase peak (33.6 GB), so it saves next to nothing; the route stage's peak came in its fourth phase (47.6 GB), which this trial did not reach before it was stopped at 50% for the session's end.
+It is not a fix for ``dr_memory``: it would lengthen the longest stage by about an hour with no clear saving and many more violations for the later passes to clear.

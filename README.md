@@ -30,7 +30,7 @@ What is open stands, each with its figure, in `signoff/pending`:
 | `eco_stage` | r08: repair on extraction to +0.83/+5.41 ps, but rerouting the touched nets ended at 1,160 router violations (third run); the whole-block reroute of c331482 not yet run |
 | `make_flow` | r08 ran from clean through detailed routing (0 violations); no ECO layout without router violations yet, so no GDS, views or sign-off from make |
 | `clock_report` | r06: output registers 40.1 ps after the mean (30 ps budget), clock-pin slew 84.6 ps (registers) and 71.9 ps (SRAMs) at TT |
-| `dr_memory` | the router peaks at 47.6 GB (r08 route stage) and 47.7 GB (ECO), at this machine's memory; five attempts, none enough (3 threads: 13.1 GB before 10% against 16.8 at 10% with 12; half-step routing cells: 16% less in the first phase for twice the time) |
+| `dr_memory` | the router peaks at 47.6 GB (r08 route stage) and 47.7 GB (ECO), at this machine's memory; five attempts, none enough (3 threads: 13.1 GB before 10% against 16.8 at 10% with 12; half-step routing cells: 32.7 GB through half the pass, no clear saving, for twice the time) |
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -75,7 +75,7 @@ Independent checks run side by side, and each step prints its start, end and sec
 A rehearsal of `.ci/run` at commit 36afd11 on a clean clone with an empty HOME gave `8 passed, 0 failed` in 28 min 39 s, beside the last passes of an ECO routing run at 12 threads and, at its end, a router memory trial (32 min 49 s at 36aac85 beside run r08's repair on the global routes, 39 min 21 s before the steps ran side by side); the commits after it change the ECO stage, documents and records, which CI does not run. That is over the 20-minute aim. The flow step takes most of it: synthesis, floorplan and global placement took 29 min 24 s in that rehearsal, beside the bench, coverage and mutants, and 19 min 1 s in run r08 on an otherwise idle machine; the early sign-off after them takes 3 to 3.5 min.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/srsc.toml` and the project's own checks on the final database, and ends with each verdict.
-It takes several hours and runs outside CI.
+It runs outside CI. At run r08's stage times it adds up to about 7 h 40 min (2 h to global routing, 1 h 50 min of detailed routing, about as much again for the ECO stage's whole-block reroute, 20 min for the finish and 1 h 30 min for the sign-off; the ECO figure is an estimate, since that form has not run), more than one session, so a run resumes from the content-keyed stages in `build/`.
 
 Other targets:
 
