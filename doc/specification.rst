@@ -532,7 +532,15 @@ Given the route stage's filled database with no edit, it counted 431 violations 
 With the nets of the 547 changed cells destroyed, it stopped in its third pass with DRT-1231 (a pin without an access point) on two scan flops whose wires it had kept.
 With their neighbours' nets destroyed too (6,154 nets), it stopped again on one of the two pins, and after its fallback had taken that pin's nets as well it ended at 1,160 violations, its last 60 passes taking no time and changing nothing.
 The router has no incremental mode in this release: it reads the whole die and runs its first two passes over all of it (about 32 minutes each at 12 threads, with the route stage's peak memory), whatever the number of nets.
-The whole reroute costs about the route stage's time (1 h 46 min in run r08), and the extraction after it gives the slack that the stage hands on.
+The whole reroute costs about the route stage's time (the router took 1 h 53 min 50 s and ended at 0 violations in run r08's fourth ECO run), and the extraction after it gives the slack that the stage hands on (setup +6.23 ps, hold +5.36 ps in that run).
+
+Finish stage
+------------
+
+The finish stage copies the ECO's database to the fill step's result, and then (``flow/finish_vt.tcl``, ORFS's hook after the fill step) mends the last slew misses by Vt swaps alone: the driver of every net with a pin over 95% of its slew limit at the slow corner, on the ECO stage's extraction of the same database, becomes its SLVT twin, which has the same outline and pins, so no wire changes.
+The stage stops with an error where such a driver has no faster twin of the same size, where a pin stays over its limit after two rounds, or where setup or hold would fail.
+Run r08's sign-off found 8 input pins over the slow corner's 320 ps on two nets that the ECO stage's timing repair does not look at: a NOR2x1 driving 85 µm of wire to three loads (367 ps) and a BUFx6f driving 71 loads (325 ps).
+With their two drivers in SLVT the sign-off's timer read 258 and 307 ps on the same extraction, with setup and hold unchanged at SS (a trial outside the flow on that run's final database, ``runs/r08_make.rst``).
 
 Scan
 ====

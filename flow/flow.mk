@@ -44,7 +44,7 @@ FLOW_CTS_INPUTS        = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constrai
 FLOW_GRT_INPUTS        = flow/route.mk flow/grt_pre.tcl
 FLOW_ROUTE_INPUTS      = flow/route.mk
 FLOW_ECO_INPUTS        = flow/eco.tcl flow/eco_extract.tcl constraints/srsc_flow.sdc
-FLOW_FINISH_INPUTS     = flow/route.mk flow/layer_rc.tcl
+FLOW_FINISH_INPUTS     = flow/route.mk flow/layer_rc.tcl flow/finish_vt.tcl
 
 # $(1) stage, $(2) stage before, $(3) input files, $(4) ORFS steps, $(5) cells not to use,
 # $(6) settings that change the result and go into the hash (the thread count)
@@ -94,7 +94,9 @@ flow-jemalloc:
 route eco: flow-jemalloc
 $(eval $(call flow_stage,route,grt,$(FLOW_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(FLOW_MALLOC) $(FLOW_ROUTE_THREADS),$(FLOW_DONT_USE),$(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stage,eco,route,$(FLOW_ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(FLOW_MALLOC) $(FLOW_ROUTE_THREADS),$(FLOW_DONT_USE),$(FLOW_ROUTE_THREADS)))
-$(eval $(call flow_stage,finish,eco,$(FLOW_FINISH_INPUTS),do-finish do-gds,$(FLOW_DONT_USE)))
+# The finish stage mends the last slew misses by Vt swaps after the fill step's
+# copy of the ECO's database (flow/finish_vt.tcl), before the final report.
+$(eval $(call flow_stage,finish,eco,$(FLOW_FINISH_INPUTS),do-finish do-gds POST_DENSITY_FILL_TCL=$(CURDIR)/flow/finish_vt.tcl,$(FLOW_DONT_USE)))
 
 # CI: through global placement, then the flow's checks: unconstrained endpoints
 # under the flow's SDC, constraints that match nothing in any SDC, macros and

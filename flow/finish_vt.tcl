@@ -1,0 +1,126 @@
+# Finish stage, after the density fill step has copied the ECO's 5_route.odb
+# to 6_1_fill.odb (POST_DENSITY_FILL_TCL): the last slew misses of the routed
+# block are mended by Vt swaps alone, which keep every cell's outline and pins,
+# so no wire changes. The driver of each net with a pin near or over its slew
+# limit at the slow corner becomes its SLVT twin. Run r08's sign-off found 8
+# input pins over the slow corner's 320 ps on two nets that the ECO stage's
+# timing repair does not look at (runs/r08_make.rst).
+#
+# It reads the ECO stage's extraction of the same database, stops with an
+# error where a driver has no faster twin of the same size, where a pin stays
+# over its limit, or where hold or setup would fail, and writes 6_1_fill.odb.
+
+set vt_margin 0.95
+set vt_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+if {![file exists $vt_spef]} {
+  error "finish_vt: the ECO stage's extraction $vt_spef is missing"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $vt_spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SRSC_FLOW_SDC)
+
+# Pins whose slew lies over vt_margin of their own limit, read from the
+# timer's list of the pins nearest their limit, worst first. Every line of the
+# report is either known text or a pin line; anything else stops the stage,
+# and so does a list whose every pin is over the margin, since it may have
+# been cut short.
+proc vt_slew_pins {margin} {
+  set count 2000
+  sta::redirect_string_begin
+  set failed [catch {report_check_types -max_slew -max_count $count} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error "finish_vt: report_check_types failed: $message"
+  }
+  set pins {}
+  set listed 0
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} $line -> pin limit slew slack verdict]} {
+      incr listed
+      if {$slew > $margin * $limit} {
+        lappend pins [list $pin $limit $slew]
+      }
+      continue
+    }
+    error "finish_vt: unread line in the slew report: $line"
+  }
+  if {$listed == 0} {
+    error "finish_vt: the timer listed no slew check"
+  }
+  if {[llength $pins] == $listed} {
+    error "finish_vt: all $listed pins listed are over the margin; the list may be cut short"
+  }
+  return $pins
+}
+
+set block [ord::get_db_block]
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+puts [format "finish_vt: before, setup %.2f ps, hold %.2f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
+
+set swapped {}
+foreach round {1 2} {
+  set count [llength $swapped]
+  set seen {}
+  set pins [vt_slew_pins $vt_margin]
+  puts "finish_vt: round $round, [llength $pins] pins over $vt_margin of their slew limit"
+  if {$pins eq {}} {
+    break
+  }
+  foreach entry $pins {
+    lassign $entry pin_name pin_limit pin_slew
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      error "finish_vt: $pin_name ($pin_slew ps) has no single driver pin"
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[lsearch -exact $seen [$inst getName]] >= 0} {
+      continue
+    }
+    lappend seen [$inst getName]
+    if {[string match *_ASAP7_75t_SL $name]} {
+      # Already SLVT: over the margin but not the limit is allowed, and the
+      # check after the rounds stops the stage on a pin over its limit
+      puts "finish_vt: $pin_name $pin_slew ps (limit $pin_limit): [$inst getName] is SLVT already"
+      continue
+    }
+    if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin_name]} {
+      error "finish_vt: $pin_name ($pin_slew ps) is driven by [$inst getName] ($name), which has no faster twin"
+    }
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+      error "finish_vt: no SLVT twin of the same size for $name"
+    }
+    puts "finish_vt: $pin_name $pin_slew ps (limit $pin_limit): [$inst getName] $name -> $twin_name"
+    replace_cell [$inst getName] $twin_name
+    lappend swapped [$inst getName]
+  }
+  if {[llength $swapped] == $count} {
+    break
+  }
+}
+set left [vt_slew_pins 1.0]
+set setup_after [sta::worst_slack_cmd max]
+set hold_after [sta::worst_slack_cmd min]
+puts [format "finish_vt: %d drivers swapped to SLVT; %d pins over the limit; setup %.2f -> %.2f ps, hold %.2f -> %.2f ps" \
+  [llength $swapped] [llength $left] [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] \
+  [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
+if {$left ne {}} {
+  error "finish_vt: pins still over their slew limit: $left"
+}
+if {$setup_after < 0 || $hold_after < 0} {
+  error "finish_vt: timing fails after the swaps"
+}
+if {$swapped ne {}} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
