@@ -29,10 +29,13 @@ r08  2026-12-21  c87ad32 (make, clean)       global route     +0.1       0      
 r08  2026-12-21  7f3c2d0 (make signoff)      detailed route   -13.6      -0.03      -27.1      0         0       six passes, 1 h 46 min at 12 threads, 47.6 GB
 r08  2026-12-21  f54f5f6 (make eco)          ECO routing      not timed  not timed  not timed  -         463     extraction apart; stopped on DRT-1231 in pass 3
 r08  2026-12-21  36afd11 (make eco)          ECO routing      +0.8       0          +5.4       -         1,160   6,154 nets rerouted; 59 passes without change
+r08  2026-12-22  129f8e6 (make eco)          ECO routing      +6.2       0          +5.4       -         0       whole block rerouted, eight passes, 47.8 GB
+r08  2026-12-22  129f8e6 (make signoff)      GDS, sign-off    +6.2       0          +5.4       0         0       160,253 cells; fails electrical only (8 pins)
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  ======  ====================================
 
 Run r06 is the first to finish detailed routing and reach a GDS; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the extracted layout.
 The r03 and r04 clock-tree rows are trials whose repair was stopped. Their WNS and TNS are after setup repair, and the r04 hold figure is where hold repair stood when it was stopped.
+The last r08 row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func; the router's and the sign-off's routing check count 0): its only miss is the slew at SS on 8 pins, which the finish stage mends since 2afb117, not yet run in make.
 The r08 ECO rows give the stage's extraction after its repair and rerouting (setup at SS, hold the worst over SS and FF) and the router's own count at its end; the first ECO run, which extracted in the session that it routed, crashed and has no row. The r08 detailed-route row gives the ECO stage's own extraction of the routed layout before its repair (setup at SS on 8 endpoints, hold the worst over SS and FF), which matched the sign-off's figures on r06; its DRC count is the router's own.
 The r05 rows give slack after the repair of their step, from placement parasitics after the clock tree and from global routes after global routing, with hold over both corners. Its DRC count is the router's own after its first pass, when it was stopped.
 
@@ -49,5 +52,5 @@ Records
 - `r04_cts.rst`: the clock tree on r04 with ``scan_en`` given a static budget in the flow's constraints: setup repair converges, hold repair does not yet.
 - `r06_routed.rst`: r05's database routed to 8 router violations, streamed, and the first whole sign-off run in both modes: every miss with its figure, the worst paths per mode and corner, and the layout pictures.
 - `r07_make.rst`: the first ``make`` from a clean checkout with a fix at the cause of each of r06's misses (clock wire model fitted to extraction, gate and port-register balancing, clock-slew sizing, scan-flop sizing, denser M8, SRAM power counted once, padded placement), to global routing; the router's memory measured.
-- `r08_make.rst`: make from a clean build/ into detailed routing (0 violations at the router's own pass count), the router's memory and why it peaks at 47.6 GB, and the ECO stage's three runs inside make: the extraction that broke the routed wires, a stop on DRT-1231, and a reroute of the touched nets that stalled at 1,160 violations while the repair held (+0.8/+5.4 ps).
+- `r08_make.rst`: make from a clean build/ into detailed routing (0 violations at the router's own pass count), the router's memory and why it peaks at 47.6 GB, and the ECO stage's three runs inside make: the extraction that broke the routed wires, a stop on DRT-1231, a reroute of the touched nets that stalled at 1,160 violations while the repair held (+0.8/+5.4 ps), the fourth run, which routed the whole block again to 0 violations (+6.2/+5.4 ps), and the finish and sign-off of that make: SIGNOFF FAIL on the slew of 8 pins alone, with routing, lvs, slack, clocks and drop passing.
 - `r05_routed.rst`: the first full pass, from r04's placement: SRAM clocks and clock gates balanced after the tree, hold repair converging, global routing without overflow, and detailed routing stopped after its first pass with 41,696 violations, most on M2.

@@ -1,5 +1,5 @@
 =====================================================================
-r08 make from a clean build/ into detailed routing
+r08 make from a clean build/ to sign-off
 =====================================================================
 
 Run r08 is ``make grt`` followed by ``SIGNOFF_RECORD=1 make signoff`` from an empty ``build/`` on a fresh machine (48 GB, 15 cores, no swap until a 24 GB swap file was added for safety at the start), in one session.
@@ -20,7 +20,10 @@ global_place    11 min 10 s    3.1 GB            as r07
 place           6 min 49 s     1.9 GB            as r07
 cts             30 min 58 s    4.1 GB            setup -0.72 ps, hold +7.10 ps, 2,602 hold buffers, as r07
 grt             64 min 34 s    5.9 GB            no overflow; repair took 57 min 25 s of it (setup -37.6 ps on 1,055 endpoints to +0.088 ps, 1,354 hold buffers)
-route           see below
+route           1 h 48 min     47.6 GB           0 violations after six passes (below)
+eco             2 h 11 min     48.9 GB           fourth run: whole block rerouted to 0, setup +6.23 ps, hold +5.36 ps (below)
+finish          16 min 11 s    7.0 GB            fill step's copy, final report 14 min 14 s, GDS
+signoff         67 min 11 s    -                 ``signoff run`` at 12 jobs; then views and the project's checks (below)
 ==============  =============  ================  ==============================================================
 
 Synthesis, floorplan and global placement took 19 min 1 s on the idle machine, against 31 min 20 s in r07, which shared the machine with a CI rehearsal; the CI's own run of the same three stages took 29 min 24 s beside this run's global-routing repair.
@@ -193,3 +196,92 @@ The first 10% ran beside the last step of a CI rehearsal; the rest had the machi
 The route stage had reached 50% in 13 min 22 s with 11,469 violations.
 The half step took twice the route stage's time for the same share of the pass and left nearly three times its violations, and its peak through half the pass (32.7 GB) is about the flow grid's first-phase peak (33.6 GB), so it saves next to nothing; the route stage's peak came in its fourth phase (47.6 GB), which this trial did not reach before it was stopped at 50% for the session's end.
 It is not a fix for ``dr_memory``: it would lengthen the longest stage by about an hour with no clear saving and many more violations for the later passes to clear.
+
+ECO stage: the whole block routed again
+=======================================
+
+Fourth run (``make eco`` at c331482, 12 threads, jemalloc, 02:13 to 04:25), from the route stage's stamp: the same extraction and repair as the runs before it (setup -13.56 ps on 8 endpoints, TNS -31.5 ps, hold -27.07 ps on 558 endpoints; 4 Vt swaps in 53 s, 431 hold buffers in 148 s), and a legalization with the flow's one-site padding that moved or placed 547 cells, all by the placer's first move, up to 6.5 um (575 um in all).
+The stage then destroyed the wires of all 181,908 routed signal nets, kept their global routes (the router read 484,694 M1 and 470,949 M2 guides, against the route stage's 483,664 and 470,071), and routed the whole block again:
+
+======  ===========  ===========  ====================
+Pass    Violations   Wall time    Peak memory so far
+======  ===========  ===========  ====================
+0       33,860       36 min 11 s  47.8 GB
+1       5,200        41 min 12 s  47.8 GB
+2       4,099        21 min 0 s   47.8 GB
+3       150          10 min 49 s  47.8 GB
+4       7            3 min 15 s   47.8 GB
+5       3            8 s          47.8 GB
+6       3            8 s          47.8 GB
+7       0            1 min 0 s    47.8 GB
+======  ===========  ===========  ====================
+
+The router took 1 h 53 min 50 s and ended at **0 violations** after eight passes at its own pass count, with 810,886 um of wire and 1,616,941 vias (route stage: 810,154 um and 1,614,279 vias); the antenna check found 0 net and 0 pin violations, so the antenna round did not route again, and the stage's check on the router's count let it write ``5_route.odb``.
+The router's own peak was 47,756 MB and the process's maximum resident size 48.9 GB (``time -v``); the machine had 48.3 of its 48.3 GB in use at the peak and 5.4 GB in the swap file, sampled every 20 s (``dr_memory``).
+The extraction of the written database in its own process then gave:
+
+::
+
+    ECO: the router ended with 0 violations
+    [INFO DPL-0001] Placed 322244 filler instances.
+    ECO: after
+    worst slack max 6.23
+    worst slack min 5.36
+    tns max 0.00
+    ECO: setup -13.6 -> 6.2 ps, hold -27.1 -> 5.4 ps
+
+``make eco`` took 2 h 11 min 31 s and wrote its stamp.
+The first pass had as many violations as the route stage's (33,860 against 33,884, by the same types and layers), so routing the whole block again costs the route stage's time once more: the ECO stage is now as long as detailed routing, and the closing make about 7 h 50 min.
+Hold after rerouting (+5.36 ps in the flow's extraction) is under the 10 ps margin that the repair aims at, as in the third run (+5.41 ps), since the new wires differ from the old; the sign-off reads it with its own extraction (below).
+The stage's check on the router's count has still not been seen to fail, since this run ended at 0; the third run (1,160 violations, before the check existed) is the case it guards against.
+
+Sign-off
+========
+
+``SIGNOFF_CORES=12 SIGNOFF_RECORD=1 make signoff`` at commit 129f8e6, started at 04:25 by a script that waited for the fourth ECO run to end: ``make`` found every stage up to the ECO up to date by its content, ran the finish stage (16 min 11 s: the fill step's copy of ``5_route.odb``, the final report, the GDS) and then ``signoff run signoff/srsc.toml -j 12 --record`` (67 min 11 s), the views and the project's checks.
+This is the first sign-off run on a layout that ``make`` built, from an empty ``build/`` (run r08's first session), resumed over three sessions from the stages' content-keyed stamps, with the ECO and finish stages run again where their inputs changed; the checkout was the working one, not a fresh clone.
+The tool's own lines:
+
+::
+
+    FAIL  lvs          7 of 8 items passed, 1557 s
+            fail pending/*: nothing fails under the pending row srsc:lvs: remove the row
+    PASS  drc          3 of 3 items passed, 1791 s
+    FAIL  electrical   11 of 13 items passed, 2139 s
+            fail slew/func/SS: 8 pins over; worst place42001/A 0.3672 ns (at most 0.32), _298998_/A2 0.3611 ns (at most 0.32)
+            fail slew/shift/SS: 8 pins over; worst place42001/A 0.3672 ns (at most 0.32), _298998_/A2 0.3611 ns (at most 0.32)
+    FAIL  slack        42 of 43 items passed, 2147 s
+            fail pending/*: nothing fails under the pending row srsc:slack: remove the row
+    PASS  ir           2 of 2 items passed, 2328 s
+    FAIL  clocks       10 of 11 items passed, 3195 s
+            fail pending/*: nothing fails under the pending row srsc:clocks: remove the row
+    FAIL  routing      5 of 6 items passed, 4026 s
+            fail pending/*: nothing fails under the pending row srsc:routing: remove the row
+    SIGNOFF FAIL srsc (not signed off): 23 passed; failed: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Routing, lvs, slack and clocks fail only on their pending rows, which name misses that no longer occur: every item of theirs passes.
+The figures, from the run's ``report.json``:
+
+* Setup in func: +6.235 ps at SS (``u_spatial_dft.process_group[3]`` to ``u_spatial_dft.stage1_re[1][30]``), +252.6 ps at TT, +377.9 ps at FF; in shift +6.67 ns at SS.
+* Hold: +8.26 ps at SS, +10.90 ps at TT, +5.36 ps at FF (``u_delay_idft.lane[1].w64_multiply.u_w64.out_im[12]`` to ``out_im[14]``, a scan link), the same in shift. The ECO stage's own extraction had given +6.23 and +5.36 ps, the same figures.
+* Clocks: clock-pin slew at TT 48.9 ps at most (limit 60) at 15,276 register pins; port-register skew 42.9 ps at SS, 25.6 ps at TT and 20.3 ps at FF against the tool's 47.05 ps; mean arrival 583 ps at SS.
+* Routing: 0 rule violations, 0 shorts, 0 of 182,994 nets open; lvs: 0 shorts, 0 of 182,996 nets open; drc: 258 rules run, clean.
+* Static drop: 1.25% on VSS and 1.19% on VDD (at most 2%), with the SoC's feed points every 50 um and each SRAM at 3 mW.
+* Power 97.7 mW at TT on the workload at 941 ps; 160,253 cells after synthesis, buffers and ties aside (at most 495,000); die 69,214 um2 (at most 69,215).
+* Electrical: 8 input pins over the slow corner's 320 ps slew limit on two nets, in both modes: ``place42001/A`` (367.2 ps), ``_298998_/A2`` and ``_298994_/A2`` on net ``_082199_``, which a NOR2x1 in RVT drives over 85 um of wire to three loads, and five buffer inputs on ``net46407`` (up to 325.5 ps), which a BUFx6f in LVT drives to 71 loads. Neither net was touched by the ECO, whose repair looks at timing only. Capacitance and the other corners pass.
+
+The electrical miss is mended at its cause in the finish stage (commit 2afb117, ``flow/finish_vt.tcl``): the driver of each net with a pin over 95% of its limit becomes its SLVT twin, which keeps the outline and pins, so no wire changes.
+A trial of the fill step with that hook on this run's ``5_route.odb`` and the ECO's extraction (outside ``make``, in a work folder) swapped the two drivers and found no pin over the limit, with setup and hold unchanged:
+
+::
+
+    finish_vt: round 1, 50 pins over 0.95 of their slew limit
+    finish_vt: place42001/A 367.18 ps (limit 320.00): _298993_ NOR2x1_ASAP7_75t_R -> NOR2x1_ASAP7_75t_SL
+    finish_vt: place46407/A 325.49 ps (limit 320.00): place46408 BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL
+    finish_vt: round 2, 3 pins over 0.95 of their slew limit
+    finish_vt: place46407/A 306.87 ps (limit 320.00): place46408 is SLVT already
+    finish_vt: 2 drivers swapped to SLVT; 0 pins over the limit; setup 6.23 -> 6.23 ps, hold 5.36 -> 5.36 ps
+
+The flow's extraction read the same slews as the sign-off (367.18 and 325.49 ps), and the sign-off's own timer, given the same two swaps on this run's final database and its extraction, read 257.5 ps and 306.9 ps.
+The first trial of the hook stopped with ``finish_vt: the timer listed no slew check``, since its report had been captured in a scope that lacked the report's count: the check against an empty report was seen to fail there. Its other stops (a driver with no faster twin, a pin still over its limit, timing failing after the swaps) have not been seen to fail.
+The finish stage and the sign-off have not yet run in ``make`` with the hook; that is the next run (about 16 min, 67 min and the project's checks).
