@@ -52,5 +52,5 @@ Records
 - `r04_cts.rst`: the clock tree on r04 with ``scan_en`` given a static budget in the flow's constraints: setup repair converges, hold repair does not yet.
 - `r06_routed.rst`: r05's database routed to 8 router violations, streamed, and the first whole sign-off run in both modes: every miss with its figure, the worst paths per mode and corner, and the layout pictures.
 - `r07_make.rst`: the first ``make`` from a clean checkout with a fix at the cause of each of r06's misses (clock wire model fitted to extraction, gate and port-register balancing, clock-slew sizing, scan-flop sizing, denser M8, SRAM power counted once, padded placement), to global routing; the router's memory measured.
-- `r08_make.rst`: make from a clean build/ into detailed routing (0 violations at the router's own pass count), the router's memory and why it peaks at 47.6 GB, and the ECO stage's three runs inside make: the extraction that broke the routed wires, a stop on DRT-1231, a reroute of the touched nets that stalled at 1,160 violations while the repair held (+0.8/+5.4 ps), the fourth run, which routed the whole block again to 0 violations (+6.2/+5.4 ps), and the finish and sign-off of that make: SIGNOFF FAIL on the slew of 8 pins alone, with routing, lvs, slack, clocks and drop passing.
+- `r08_make.rst`: make from a clean build/ into detailed routing (0 violations at the router's own pass count), the router's memory and why it peaks at 47.6 GB, and the ECO stage's three runs inside make: the extraction that broke the routed wires, a stop on DRT-1231, a reroute of the touched nets that stalled at 1,160 violations while the repair held (+0.8/+5.4 ps), the fourth run, which routed the whole block again to 0 violations (+6.2/+5.4 ps), and the finish and sign-off of that make: SIGNOFF FAIL on the slew of 8 pins alone, with routing, lvs, slack, clocks and drop passing, and a second sign-off run after the finish stage's fix, cut off by a machine stop before its verdict.
 - `r05_routed.rst`: the first full pass, from r04's placement: SRAM clocks and clock gates balanced after the tree, hold repair converging, global routing without overflow, and detailed routing stopped after its first pass with 41,696 violations, most on M2.

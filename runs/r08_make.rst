@@ -285,3 +285,12 @@ A trial of the fill step with that hook on this run's ``5_route.odb`` and the EC
 The flow's extraction read the same slews as the sign-off (367.18 and 325.49 ps), and the sign-off's own timer, given the same two swaps on this run's final database and its extraction, read 257.5 ps and 306.9 ps.
 The first trial of the hook stopped with ``finish_vt: the timer listed no slew check``, since its report had been captured in a scope that lacked the report's count: the check against an empty report was seen to fail there. Its other stops (a driver with no faster twin, a pin still over its limit, timing failing after the swaps) have not been seen to fail.
 The finish stage and the sign-off have not yet run in ``make`` with the hook; that is the next run (about 16 min, 67 min and the project's checks).
+
+Second sign-off run, cut off
+============================
+
+``SIGNOFF_CORES=12 SIGNOFF_RECORD=1 make signoff`` at commit 8cd2ad2 (the finish stage's Vt swaps in) started at 05:54 on 2026-12-22 from the same ``build/``.
+``make`` found every stage up to the ECO up to date by its content and ran the finish stage again, since its inputs had changed (19 min 14 s: the fill step's copy with the Vt swaps 4 min 7 s, the final report 13 min 40 s), then started ``signoff run signoff/srsc.toml -j 12 --record`` at 06:13.
+The machine stopped about an hour later, inside that run and before its verdict, and its ``build/``, logs and report went with it.
+No figure of this run is recorded, ``runs/signoff.csv`` stays from the first sign-off run, and the electrical fix has been read only by the trial above.
+The next machine started with an empty ``build/``, so the next complete run starts again from synthesis.

@@ -6,52 +6,49 @@ It is one flat ASAP7 hard macro clocked at 1.0625 GHz (941 ps at SS), with eight
 
 ![Placed design, run r07](runs/r07_placed.png)
 
-Run r07 as placed by `make` (the picture comes from `make flow-image`): the eight SRAMs in one row across the middle, the spatial DFT (blue) in the west behind the input pins, the delay IDFT (purple) above and below the row, power (orange), top-K (brown) and output framer (pink) in the east before the output pins; grey cells are those that synthesis named without their unit. Clock, reset and scan pins are on the south edge. The routed layout of run r06 is in `runs/r06_routed.png`.
+Run r07 as placed by `make` (the picture comes from `make flow-image`; run r08 repeated r07's placement exactly): the eight SRAMs in one row across the middle, the spatial DFT (blue) in the west behind the input pins, the delay IDFT (purple) above and below the row, power (orange), top-K (brown) and output framer (pink) in the east before the output pins; grey cells are those that synthesis named without their unit. Clock, reset and scan pins are on the south edge. The routed layout of run r08, drawn from its GDS with the signal layers M2 to M7 (`flow/gds_image.py`), is in `runs/r08_routed.png`.
 
 ## Status
 
-The block is **not signed off**.
+**The block is not signed off.**
+Its last complete sign-off run (`make signoff` at commit 129f8e6) ended `SIGNOFF FAIL` on the slew of 8 pins at SS alone; the finish stage mends those since commit 2afb117, and no complete sign-off run has read that yet.
 The RTL is frozen at commit 775d495.
-The figures below are from run r06, the last whole sign-off run (commit b644d09), unless a row names run r07 or r08.
-Run r06 was built by hand in a work folder from an older clock tree; it is not what `make` builds.
+The figures below are from run r08's first sign-off run (`make signoff` at commit 129f8e6, `runs/r08_make.rst`) unless a row names another run.
 
-Run r08 (synthesis to global routing at commit c87ad32, routing at 7f3c2d0) is `make` from a clean `build/` with every stage keyed on its inputs' content (`runs/r08_make.rst`), carrying run r07's fix at the cause of each of r06's misses (`runs/r07_make.rst`): a clock wire model fitted to r06's extraction, gate and port-register balancing and clock-slew sizing after the tree, scan flops sizable by repair, a denser M8 mesh, the SRAMs' power counted once, and padded detailed placement for M2 pin access.
-Synthesis to global routing repeated r07 exactly (2 h 1 min), and detailed routing reached **0 violations** at the router's own pass count (six passes, 1 h 46 min at 12 threads), where r06 was stopped at 8.
-The ECO stage ran three times inside `make` on that routed layout (at commits 7f3c2d0, f54f5f6 and 36afd11; `runs/r08_make.rst`). Its repair on extraction works: setup -13.56 ps and hold -27.07 ps before, **+0.83 ps and +5.41 ps** on the extracted layout after 4 Vt swaps, 431 hold buffers and rerouting (run r08, 36afd11). Its routing does not yet: the first run extracted in the session that it then routed, which rewrote every routed wire, and crashed (fixed in f54f5f6: the extraction now runs in a process of its own); the second stopped in the router's third pass on DRT-1231 at a pin whose wires it had kept; the third, rerouting the neighbours' nets as well, stopped there again and after its fallback ended at **1,160 router violations**, its last 59 passes changing nothing. Routing only the touched nets does not converge on this router, so the stage now routes the whole block again from the kept global routes after a padded legalization, and stops on any router violation (c331482); that form has **not run yet**.
-The router peaks at 47.6 GB (48.0 GB of this 48.3 GB machine in use, 0.8 GB to a swap file), and the ECO stage's routing, which also runs its first two passes over the whole die, at 47.3 GB with up to 5.6 GB in swap (second ECO run; 47.7 GB in the third): a machine of this kind without swap does not yet run the route and ECO stages (`dr_memory`; the cause and the next attempt are in `runs/r08_make.rst`).
-The finish, the GDS, the views and the sign-off run of that make have not run yet, so none of r07's fixes is yet proven by the sign-off on a routed layout.
-What is open stands, each with its figure, in `signoff/pending`:
+Run r08 is `make` from an empty `build/` on one machine of this kind, resumed over four sessions from the stages' content-keyed stamps; the checkout was the working one, not a fresh clone, and the ECO and finish stages ran again where their inputs changed.
+Synthesis to global routing ran at commit c87ad32 and repeated run r07 exactly (2 h 1 min); detailed routing at 7f3c2d0 reached 0 violations at the router's own pass count (six passes, 1 h 48 min at 12 threads); the ECO stage (`flow/eco.tcl`, run at 129f8e6) repaired the routed block on its own extraction (setup -13.56 to +6.23 ps, hold -27.07 to +5.36 ps, with 4 Vt swaps and 431 hold buffers), then destroyed every signal wire, kept the global routes and routed the whole block again to **0 violations** in eight passes (2 h 11 min).
+The first sign-off run on that layout (`make signoff` at 129f8e6) passed routing, lvs, drc, slack, clocks and drop, and failed one check: 8 input pins over the slow corner's 320 ps slew limit on two nets that the ECO's timing repair does not look at. The finish stage now swaps such a net's driver for its SLVT twin on the routed database, which moves no wire (`flow/finish_vt.tcl`, commit 2afb117; in a trial on that layout, 2 drivers swapped, 0 pins left over, slack unchanged).
+The second sign-off run (`make signoff` at commit 8cd2ad2), which was to read that, was cut off by a machine stop inside `signoff run`, before its verdict, and its results went with that machine's `build/`; `runs/signoff.csv` stays from the first run.
+The machine after it started with an empty `build/`, so the next complete run starts again from synthesis.
+The router peaks at 47.8 GB at 12 threads in the route and ECO stages, the whole of this 48.3 GB machine, with up to 5.4 GB in a swap file that no checkout makes: a machine of this kind without swap does not yet run them (`dr_memory`).
+Besides the electrical miss above, which has no pending row because the next sign-off run judges its fix, what is open stands, each with its figure, in `signoff/pending`:
 
 | Pending row | Figure |
 |---|---|
-| `srsc:slack` | r06 sign-off: setup -17.2 ps at SS, hold -24.8 ps at SS, -16.4 ps at TT and -22.1 ps at FF; r08 before ECO (the ECO's extraction): setup -13.56 ps, hold -27.07 ps |
-| `srsc:clocks` | r06 sign-off: clock-pin slew 84.6 ps at TT at one of 15,276 register pins; r08 not yet read |
-| `srsc:routing`, `srsc:lvs` | r06 sign-off: 8 router violations after a capped router, one of them a short; r08 routed to 0, not yet read by the sign-off |
-| `eco_stage` | r08: repair on extraction to +0.83/+5.41 ps, but rerouting the touched nets ended at 1,160 router violations (third run); the whole-block reroute of c331482 not yet run |
-| `make_flow` | r08 ran from clean through detailed routing (0 violations); no ECO layout without router violations yet, so no GDS, views or sign-off from make |
-| `clock_report` | r06: output registers 40.1 ps after the mean (30 ps budget), clock-pin slew 84.6 ps (registers) and 71.9 ps (SRAMs) at TT |
-| `dr_memory` | the router peaks at 47.6 GB (r08 route stage) and 47.7 GB (ECO), at this machine's memory; five attempts, none enough (3 threads: 13.1 GB before 10% against 16.8 at 10% with 12; half-step routing cells: 32.7 GB through half the pass, no clear saving, for twice the time) |
+| `clock_report` | the specification's 30 ps budget for the output-port registers' skew: the sign-off reads 42.9 ps at SS on r08 (within the tool's 47.05 ps); r06's clock report read 40.1 ps |
+| `dr_memory` | the router peaks at 47.6 GB (r08 route stage) and 47.8 GB (ECO), at this machine's memory; five attempts, none enough (3 threads: 13.1 GB before 10% against 16.8 at 10% with 12; half-step routing cells: 32.7 GB through half the pass, no clear saving, for twice the time) |
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup -17.2 ps at SS in func, 61 of 31,685 endpoints (-0.38 ns); met in shift and at TT and FF | r06 sign-off, b644d09 |
-| Hold | met at every corner, 8 ps uncertainty | -24.8 ps at SS (40 endpoints), -16.4 ps at TT (51), -22.1 ps at FF (362, SRAM write data), in both modes | r06 sign-off, b644d09 |
-| Throughput | one matrix per 1,024 cycles, at least 512 per 0.5 ms slot | 1,024 cycles (518 per slot at 941 ps) | bench, r06 sign-off |
-| Latency | fixed, at most 1,120 cycles | 1,084 for every matrix of every run | bench, r06 sign-off |
-| Corner-turn stalls | 0 | 0 | bench, r06 sign-off |
-| Outline | 2:1, 46% starting utilization; die at most 69,215 um2 | 372.06 x 186.03 um (69,214 um2), fixed in the floorplan; 46.0% | r07 floorplan |
+| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +6.2 ps at SS in func (+252.6 ps at TT, +377.9 ps at FF); +6.67 ns in shift | r08 sign-off, 129f8e6 |
+| Hold | met at every corner, 8 ps uncertainty | +8.3 ps at SS, +10.9 ps at TT, +5.4 ps at FF, in both modes | r08 sign-off, 129f8e6 |
+| Throughput | one matrix per 1,024 cycles, at least 512 per 0.5 ms slot | 1,024 cycles (518.9 per slot at 941 ps) | bench, r08 sign-off |
+| Latency | fixed, at most 1,120 cycles | 1,084 for every matrix of every run | bench, r08 sign-off |
+| Corner-turn stalls | 0 | 0 | bench, r08 sign-off |
+| Outline | 2:1, 46% starting utilization; die at most 69,215 um2 | 372.06 x 186.03 um (69,214 um2), fixed in the floorplan; 46.0% | r08 sign-off (goals), r07 floorplan |
 | Pins | input west, output east, clock, reset and scan south | as required, bit 0 southmost; pin order in `doc/pin_order.csv` | floorplan check on r06 |
-| Routing layers | M1 to M7 | routed on M2 to M7 to 0 router violations (r06: 8 left, one of them the short that lvs finds) | r08 route stage, 7f3c2d0; r06 |
+| Routing layers | M1 to M7 | routed on M2 to M7; 0 nets above M7 | r08 sign-off, 129f8e6 |
 | Vt mix | SLVT at most 35% of cells | 3.1% of 182,577 logic cells | vt-mix on r06, a85c105 |
-| Clock tree | port registers within 30 ps of the mean; clock slew at most 60 ps at TT | output registers up to 40.1 ps after the mean at SS; clock-pin slew at TT 84.6 ps at one of 15,276 register pins and 71.9 ps at two of the 8 SRAMs | r06 sign-off and clock report, b644d09 |
-| Static IR drop | at most 2% per rail, SRAMs at 3 mW | 1.76% on VSS, 1.70% on VDD with each SRAM counted once (the r06 run read 2.14% and 2.05% with each counted twice); the denser M8 of r07 is estimated at about 40% less in the mesh | r06 layout, sign-off ir check at 37e2aa4 |
-| Cells | about 165,000 as placed; at most 495,000 after synthesis, buffers and ties aside | 160,253 after synthesis (the size check passes); 182,577 logic cells as routed | r07 synthesis, 91f44f8; r06 |
-| Coverage | 90% of lines and branches | 100% of 727 lines and 227 branches, 34 unreachable case items left out with reasons | r06 sign-off, b644d09 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | r06 sign-off, b644d09 |
+| Clock tree | port registers within 30 ps of the mean; clock slew at most 60 ps at TT | clock-pin slew at TT 48.9 ps at most over 15,276 register pins; port-register skew 42.9 ps at SS, 25.6 ps at TT, 20.3 ps at FF (the sign-off's figure; over the 30 ps budget at SS) | r08 sign-off, 129f8e6 |
+| Static IR drop | at most 2% per rail, SRAMs at 3 mW | 1.25% on VSS, 1.19% on VDD, with the SoC's feed every 50 um | r08 sign-off, 129f8e6 |
+| Cells | about 165,000 as placed; at most 495,000 after synthesis, buffers and ties aside | 160,253 after synthesis (the size check passes) | r08 sign-off, 129f8e6 |
+| Coverage | 90% of lines and branches | 100% of 727 lines and 227 branches, 34 unreachable case items left out with reasons | r06 sign-off, b644d09; passes in r08's |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | r06 sign-off, b644d09; passes in r08's |
 | Scan | 8 balanced chains, every flop but the synchronizer's two | 8 chains of 1,909 or 1,910 flops, 15,274 of 15,276 flops; shift simulation passes on the final netlist | floorplan check and scan shift on r06 |
-| DRC, LVS, routing | clean | drc passes; routing finds the router's 8 violations and lvs the one short among them | r06 sign-off, b644d09 |
-| Power | (workload at the signed-off period) | 102.1 mW with each SRAM at 3 mW (the r06 sign-off's 126.1 mW counted the SRAMs twice); leakage 1.13 mW at TT | r06 sign-off, b644d09 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, lvs, slack, clocks and ir fail, size open; 22 checks pass | r06 sign-off, b644d09 |
+| DRC, LVS, routing | clean | drc: 258 rules, clean; lvs: 0 shorts, 0 opens; routing: 0 violations, 0 of 182,994 nets open | r08 sign-off, 129f8e6 |
+| Electrical | the library's limits | 8 input pins over the 320 ps slew limit at SS (worst 367.2 ps), the rest and capacitance within their limits at every corner; a trial of the finish stage's Vt swaps on that layout leaves 0 pins over (2afb117), not yet read by a sign-off run | r08 sign-off, 129f8e6 |
+| Power | (workload at the signed-off period) | 97.7 mW at TT on the workload, each SRAM at 3 mW | r08 sign-off, 129f8e6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on electrical (the 8 pins above); routing, lvs, slack and clocks failed only on pending rows that the same run showed were no longer needed, and which are removed | r08 sign-off, 129f8e6 |
 
 The planned size was corrected at the RTL freeze: the first estimate was 52,000 cells, the first full synthesis measured three times it, and the design keeps 4 lanes at the planned rate, since the limits held the 4-lane throughput and latency (specification, section Sizing parameter).
 
@@ -72,10 +69,10 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model self-test, checks that the committed cases match the generator, runs the four-state Icarus simulation, runs `signoff run signoff/srsc.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macros, supplies), runs `signoff run --early` on the placed database and the floorplan and scan check, and ends with a line `N passed, N failed`.
 Independent checks run side by side, and each step prints its start, end and seconds.
-A rehearsal of `.ci/run` at commit 36afd11 on a clean clone with an empty HOME gave `8 passed, 0 failed` in 28 min 39 s, beside the last passes of an ECO routing run at 12 threads and, at its end, a router memory trial (32 min 49 s at 36aac85 beside run r08's repair on the global routes, 39 min 21 s before the steps ran side by side); the commits after it change the ECO stage, documents and records, which CI does not run. That is over the 20-minute aim. The flow step takes most of it: synthesis, floorplan and global placement took 29 min 24 s in that rehearsal, beside the bench, coverage and mutants, and 19 min 1 s in run r08 on an otherwise idle machine; the early sign-off after them takes 3 to 3.5 min.
+A rehearsal of `.ci/run` at commit 2afb117 on a clean clone with an empty HOME gave `8 passed, 0 failed` in 28 min 29 s, beside the finish stage of a `make signoff` (28 min 39 s at 36afd11 beside an ECO routing run, 32 min 49 s at 36aac85, 39 min 21 s before the steps ran side by side); the commits after it change records and documents, which CI does not run. That is over the 20-minute aim. The flow step takes most of it: synthesis, floorplan and global placement took 29 min 24 s in that rehearsal, beside the bench, coverage and mutants, and 19 min 1 s in run r08 on an otherwise idle machine; the early sign-off after them takes 3 to 3.5 min.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/srsc.toml` and the project's own checks on the final database, and ends with each verdict.
-It runs outside CI. At run r08's stage times it adds up to about 7 h 40 min (2 h to global routing, 1 h 50 min of detailed routing, about as much again for the ECO stage's whole-block reroute, 20 min for the finish and 1 h 30 min for the sign-off; the ECO figure is an estimate, since that form has not run), more than one session, so a run resumes from the content-keyed stages in `build/`.
+It runs outside CI. At run r08's stage times it adds up to about 7 h 50 min (2 h 1 min to global routing, 1 h 48 min of detailed routing, 2 h 11 min for the ECO stage, which repairs and then routes the whole block again, 19 min for the finish, 67 min for `signoff run` at 12 jobs and about half an hour for the views and the project's checks), more than one session, so a run resumes from the content-keyed stages in `build/`.
 
 Other targets:
 
