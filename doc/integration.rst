@@ -64,6 +64,7 @@ The SRAMs are the platform's ``fakeram_256x128``, which has LEF and Liberty view
 The GDS therefore holds an empty cell of that name at each of the eight macro places, and a real memory's layout must take their place before the SoC's GDS can be checked.
 Without ``VIEWS_SPEF_DIR`` the flow's own ``6_final.spef`` is copied as ``srsc.spef`` for every corner, and ``contents.txt`` says so.
 The kit has one set of extraction rules, so r06's three SPEF files are the same extraction and differ only in the corner they are read at.
+``make signoff`` builds the views that way, from the flow's own extraction and before ``signoff run``, because the sign-off compares the committed Liberty models with the ones just built.
 
 Timing models
 -------------

@@ -28,6 +28,10 @@ if ! check flow make --no-print-directory finish; then
   exit 1
 fi
 
+# The views come first, from the flow's own extraction, since the sign-off
+# compares the committed Liberty models with the ones just built
+check views make --no-print-directory -j 4 views VIEWS_THREADS=1
+
 # SIGNOFF_RECORD=1 writes runs/signoff.csv from this run
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
@@ -35,13 +39,12 @@ if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
 fi
 check command signoff run signoff/srsc.toml -j "${SIGNOFF_CORES:-8}" --out $out/srsc "${record[@]}"
 
-# Views and the clock report read the sign-off's extraction
-spef=$out/srsc/parasitics
-check views make --no-print-directory -j 4 views VIEWS_THREADS=1 VIEWS_SPEF_DIR=$spef
 check fourstate make --no-print-directory fourstate
 check vt_mix make --no-print-directory vt-mix VT_ODB=$results/6_final.odb
 check floorplan make --no-print-directory floorplan-check FLOW_CHECK_ODB=6_final.odb
 check scan_shift make --no-print-directory scan-shift SCAN_NETLIST=$results/6_final.v
+# The clock report reads the sign-off's extraction
+spef=$out/srsc/parasitics
 check clock make --no-print-directory clock-report CLOCK_ODB=$results/6_final.odb CLOCK_SPEF_DIR=$spef
 
 tail -n 40 $out/command.log
