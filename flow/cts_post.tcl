@@ -211,79 +211,6 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "Clock tree: $pads delay buffers at clock gates"
 
-# Port registers. The port budgets count from the registers' mean clock
-# arrival, and the specification allows the registers at the stream ports
-# 30 ps around it. The output framer sits at the east edge, at the end of the
-# longest branches: in run r06 its registers came up to 40.1 ps after the mean
-# at SS, and the clock wire model put them 13 ps earlier than extraction did.
-# A leaf buffer whose port registers are on average more than 15 ps after the
-# mean takes its input from one level up, which saves one buffer stage (about
-# 40 ps at SS), and stays where it is.
-proc ::srsc_port_flops {} {
-  set flops {}
-  foreach path [find_timing_paths -from [get_ports s_axis_*] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {![$pin is_top_level_port]} {
-      dict set flops [[sta::sta_to_db_inst [$pin instance]] getName] 1
-    }
-  }
-  foreach path [find_timing_paths -to [get_ports m_axis_*] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path startpoint]
-    if {![$pin is_top_level_port]} {
-      dict set flops [[sta::sta_to_db_inst [$pin instance]] getName] 1
-    }
-  }
-  return [dict keys $flops]
-}
-
-proc ::srsc_flop_latencies {corner} {
-  set latencies {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![[$inst getMaster] isBlock]} {
-      dict set latencies [$inst getName] [expr {[dict get $corners $corner] * 1e12}]
-    }
-  }
-  return $latencies
-}
-
-set port_flops [::srsc_port_flops]
-set lifted 0
-for {set round 1} {$round <= 2} {incr round} {
-  set latencies [::srsc_flop_latencies slow]
-  set mean [::srsc_mean [dict values $latencies]]
-  set leaves {}
-  foreach name $port_flops {
-    set leaf [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
-    dict lappend leaves [[$leaf getInst] getName] [dict get $latencies $name]
-  }
-  set moved 0
-  dict for {leaf values} $leaves {
-    set late [expr {[::srsc_mean $values] - $mean}]
-    if {$late <= 15.0} {
-      continue
-    }
-    set input [[$block findInst $leaf] findITerm A]
-    if {$input eq "NULL" || $input eq ""} {
-      continue
-    }
-    set parent [[[$input getNet] getFirstOutput] getInst]
-    if {![string match BUF* [[$parent getMaster] getName]]} {
-      continue
-    }
-    $input disconnect
-    $input connect [[$parent findITerm A] getNet]
-    puts [format "Clock tree: port leaf %s at +%.1f ps moves above %s" $leaf $late [$parent getName]]
-    incr moved
-  }
-  incr lifted $moved
-  if {$moved == 0} {
-    break
-  }
-  estimate_parasitics -placement
-}
-puts "Clock tree: $lifted port leaf buffers fed from one level up"
-
 # Clock-pin slew. The sign-off holds clock pins to 60 ps at TT, where SS reads
 # 1.1 to 1.2 times as much. A buffer whose worst clock sink is over 60 ps at
 # SS takes the next size up, a round at a time; the SRAMs' repeaters are
@@ -329,9 +256,117 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 puts "Clock tree: $upsized clock buffers upsized for slew"
+# Port registers. The port budgets count from the registers' mean clock
+# arrival, and the specification allows the registers at the stream ports
+# 30 ps around it. The output framer sits at the east edge, at the end of the
+# longest branches, and came up to 40.1 ps after the mean at SS in run r06;
+# registers near the root come early instead, down to 42.9 ps before the
+# mean in run r08 (an output register of the delay IDFT), where the tree
+# builder had balanced their leaves against the whole tree and not against
+# the window. A leaf buffer whose port registers are on average more than
+# 15 ps late takes its input from one level up, which saves one buffer stage
+# (about 40 ps at SS). One whose port registers are on average more than
+# 10 ps early gets a delay buffer at its input (a BUFx4, about 20 ps at SS), a
+# round at a time. The clock wire model put r06's output registers 13 ps
+# earlier than extraction did, which is why the late side keeps more room.
+proc ::srsc_port_flops {} {
+  set flops {}
+  foreach path [find_timing_paths -from [get_ports s_axis_*] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} {
+      dict set flops [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+  }
+  foreach path [find_timing_paths -to [get_ports m_axis_*] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![$pin is_top_level_port]} {
+      dict set flops [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+  }
+  return [dict keys $flops]
+}
+
+proc ::srsc_flop_latencies {corner} {
+  set latencies {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock]} {
+      dict set latencies [$inst getName] [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  return $latencies
+}
+
+proc ::srsc_report_ports {label port_flops} {
+  set latencies [::srsc_flop_latencies slow]
+  set mean [::srsc_mean [dict values $latencies]]
+  set early {0.0 none}
+  set late {0.0 none}
+  foreach name $port_flops {
+    set offset [expr {[dict get $latencies $name] - $mean}]
+    if {$offset < [lindex $early 0]} {
+      set early [list $offset $name]
+    }
+    if {$offset > [lindex $late 0]} {
+      set late [list $offset $name]
+    }
+  }
+  puts [format "Clock tree %s: %d port registers, mean %.1f ps, earliest %+.1f ps (%s), latest %+.1f ps (%s)" $label \
+    [llength $port_flops] $mean {*}$early {*}$late]
+}
+
+set port_flops [::srsc_port_flops]
+::srsc_report_ports "port registers as built" $port_flops
+set lifted 0
+set delayed 0
+for {set round 1} {$round <= 4} {incr round} {
+  set latencies [::srsc_flop_latencies slow]
+  set mean [::srsc_mean [dict values $latencies]]
+  set leaves {}
+  foreach name $port_flops {
+    set leaf [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
+    dict lappend leaves [[$leaf getInst] getName] [dict get $latencies $name]
+  }
+  set moved 0
+  dict for {leaf values} $leaves {
+    set offset [expr {[::srsc_mean $values] - $mean}]
+    set input [[$block findInst $leaf] findITerm A]
+    if {$input eq "NULL" || $input eq ""} {
+      continue
+    }
+    if {$offset < -10.0} {
+      lassign [[$block findInst $leaf] getLocation] x y
+      ::srsc_clock_buffer $input [$input getNet] $pad_buffer clkpad_$pads $x $y
+      puts [format "Clock tree: port leaf %s at %+.1f ps delayed by clkpad_%d" $leaf $offset $pads]
+      incr pads
+      incr delayed
+      incr moved
+      continue
+    }
+    if {$offset <= 15.0} {
+      continue
+    }
+    set parent [[[$input getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$parent getMaster] getName]]} {
+      continue
+    }
+    $input disconnect
+    $input connect [[$parent findITerm A] getNet]
+    puts [format "Clock tree: port leaf %s at %+.1f ps moves above %s" $leaf $offset [$parent getName]]
+    incr lifted
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "Clock tree: $lifted port leaf buffers fed from one level up, $delayed delay buffers ahead of port leaves"
+
 detailed_placement
 estimate_parasitics -placement
 ::srsc_report_groups balanced
+::srsc_report_ports "port registers balanced" $port_flops
 
 report_clock_skew
 report_worst_slack -max
@@ -350,6 +385,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 ::srsc_report_groups repaired
+::srsc_report_ports "port registers repaired" $port_flops
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
