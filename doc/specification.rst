@@ -486,14 +486,21 @@ Clock gates sit on the input buffer halves of the spatial DFT, the IDFT delay li
 The port registers sit at their edges, and the tree must bring them within the 30 ps of the mean arrival budgeted above.
 Leaf clusters hold at most 15 registers within 30 µm.
 
-The tree builder does four things that we correct after it, in the flow's post-tree step.
+The tree builder does three things that we correct after it, in the flow's post-tree step, before the clock-pin slew and the port registers.
 
 * It would put the eight SRAMs on a macro tree of their own, clocked well before their registers. Their clock pins are therefore taken off the net before the tree is built. Afterwards each SRAM gets a clock buffer of its own, fed from the net above the leaf buffer of its nearest ungated flop. A macro's clock pin is 25 fF, about forty flops, so hanging it on a flop's leaf buffer instead slowed that leaf by about 90 ps.
 * The registers in and around the macro row sit at the ends of the longest branches, about 70 ps later than the mean. An SRAM whose buffer is fed there and comes out more than 25 ps later than the mean moves its buffer one level up the tree, next to the tree buffer that it now shares a net with. A BUFx8 repeater stays next to the macro where the buffer was, because the moved buffer alone drove the wire into the macro's 25 fF clock pin with 343 ps of slew at TT on run r05, and a BUFx4 there still left 72 ps on run r06.
 * It balances a gated branch against the ungated registers only coarsely. On run r06 the delay IDFT's gated registers came 24 ps ahead of the ungated ones at SS, which broke the scan link from ``u_delay_idft.tap_beam[3]`` to ``u_topk.held_tag`` by 24.8 ps of hold. Every gate whose registers are more than 10 ps early gets a delay buffer at its clock input, one per round.
-* The output framer sits at the east edge at the ends of the longest branches, and its registers came up to 40.1 ps after the mean at SS on run r06. A leaf buffer whose port registers are on average more than 15 ps late takes its input from one level up, which saves one buffer stage of about 40 ps.
-
 The sign-off holds clock pins to 60 ps at TT on this kit, and SS reads 1.1 to 1.2 times TT. After the corrections, every clock buffer whose worst sink is over 60 ps at SS takes the next size up, for up to three rounds. On the tree builder's own clusters, 24 of the 15,276 registers were over 55 ps at SS (at most 106 ps) on run r04's placement, and the smaller clusters brought the worst to 80 ps (trials of ``flow/cts_trial.tcl``). Copying slow nets' buffers, one copy for each group of sinks, moved the long wire to the net above and cost setup and hold, so it is not used. On the routed layout of run r06, with the sign-off's extraction, one register clock pin of 15,276 was over the limit at TT, at 84.6 ps.
+
+The port registers come last, since the upsizing moves their leaves too.
+The tree builder balances their leaves against the whole tree, not against the 30 ps window, so they can land on either side of it.
+The output framer sits at the east edge at the ends of the longest branches, and its registers came up to 40.1 ps after the mean at SS on run r06.
+On run r08 an output register of the delay IDFT came 42.9 ps before the mean (sign-off, SS), on a leaf near the root.
+A leaf buffer whose port registers are on average more than 15 ps late takes its input from one level up, which saves one buffer stage of about 40 ps.
+One whose port registers are on average more than 10 ps early gets a BUFx4 at its input, which adds about 20 ps at SS.
+Each round times the tree again, for up to four rounds, and the flow's log gives the earliest and latest port register after the tree, after these corrections and after the repair.
+The late side keeps more room because the clock wire model put r06's output registers 13 ps earlier than extraction did.
 
 Vt mix
 ------

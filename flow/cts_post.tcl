@@ -256,12 +256,13 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 puts "Clock tree: $upsized clock buffers upsized for slew"
+
 # Port registers. The port budgets count from the registers' mean clock
 # arrival, and the specification allows the registers at the stream ports
 # 30 ps around it. The output framer sits at the east edge, at the end of the
 # longest branches, and came up to 40.1 ps after the mean at SS in run r06;
 # registers near the root come early instead, down to 42.9 ps before the
-# mean in run r08 (an output register of the delay IDFT), where the tree
+# mean in run r08 (a delay IDFT register at a scan chain's end), where the tree
 # builder had balanced their leaves against the whole tree and not against
 # the window. A leaf buffer whose port registers are on average more than
 # 15 ps late takes its input from one level up, which saves one buffer stage
@@ -269,15 +270,18 @@ puts "Clock tree: $upsized clock buffers upsized for slew"
 # 10 ps early gets a delay buffer at its input (a BUFx4, about 20 ps at SS), a
 # round at a time. The clock wire model put r06's output registers 13 ps
 # earlier than extraction did, which is why the late side keeps more room.
+# The sign-off holds every register on a port path to the window, so the
+# first and last flop of each scan chain and the reset synchronizer count
+# too; scan_en, free in the flow's SDC, would reach every flop and stays out.
 proc ::srsc_port_flops {} {
   set flops {}
-  foreach path [find_timing_paths -from [get_ports s_axis_*] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -from [get_ports {s_axis_* scan_in* rst_n}] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {![$pin is_top_level_port]} {
       dict set flops [[sta::sta_to_db_inst [$pin instance]] getName] 1
     }
   }
-  foreach path [find_timing_paths -to [get_ports m_axis_*] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -to [get_ports {m_axis_* scan_out*}] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path startpoint]
     if {![$pin is_top_level_port]} {
       dict set flops [[sta::sta_to_db_inst [$pin instance]] getName] 1
