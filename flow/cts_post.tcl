@@ -267,8 +267,7 @@ puts "Clock tree: $upsized clock buffers upsized for slew"
 # the window. A leaf buffer whose port registers are on average more than
 # 15 ps late takes its input from one level up, which saves one buffer stage
 # (about 40 ps at SS). One whose port registers are on average more than
-# 10 ps early gets a delay buffer at its input (a BUFx4, about 20 ps at SS), a
-# round at a time. The clock wire model put r06's output registers 13 ps
+# 10 ps early gets a delay buffer at its input (a BUFx4, about 20 ps at SS). The clock wire model put r06's output registers 13 ps
 # earlier than extraction did, which is why the late side keeps more room.
 # The sign-off holds every register on a port path to the window, so the
 # first and last flop of each scan chain and the reset synchronizer count
@@ -321,9 +320,10 @@ proc ::srsc_report_ports {label port_flops} {
 
 set port_flops [::srsc_port_flops]
 ::srsc_report_ports "port registers as built" $port_flops
-set lifted 0
-set delayed 0
-for {set round 1} {$round <= 4} {incr round} {
+
+# Mean offset of each port leaf from the mean of all flops, at SS
+proc ::srsc_port_leaf_offsets {port_flops} {
+  set block [ord::get_db_block]
   set latencies [::srsc_flop_latencies slow]
   set mean [::srsc_mean [dict values $latencies]]
   set leaves {}
@@ -331,41 +331,85 @@ for {set round 1} {$round <= 4} {incr round} {
     set leaf [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
     dict lappend leaves [[$leaf getInst] getName] [dict get $latencies $name]
   }
-  set moved 0
+  set offsets {}
   dict for {leaf values} $leaves {
-    set offset [expr {[::srsc_mean $values] - $mean}]
+    dict set offsets $leaf [expr {[::srsc_mean $values] - $mean}]
+  }
+  return $offsets
+}
+
+# A leaf is changed once. A change that leaves it further from the mean than
+# before is undone, since one BUFx4 (about 20 to 30 ps) or one stage (about
+# 40 ps) can overshoot the window; without that, a leaf went back and forth
+# between a delay buffer and the net above it and left unloaded buffers.
+set lifted 0
+set delayed 0
+set undone 0
+set settled {}
+for {set round 1} {$round <= 4} {incr round} {
+  set offsets [::srsc_port_leaf_offsets $port_flops]
+  set changes {}
+  dict for {leaf offset} $offsets {
+    if {[dict exists $settled $leaf]} {
+      continue
+    }
     set input [[$block findInst $leaf] findITerm A]
     if {$input eq "NULL" || $input eq ""} {
       continue
     }
+    set feed [$input getNet]
     if {$offset < -10.0} {
       lassign [[$block findInst $leaf] getLocation] x y
-      ::srsc_clock_buffer $input [$input getNet] $pad_buffer clkpad_$pads $x $y
-      puts [format "Clock tree: port leaf %s at %+.1f ps delayed by clkpad_%d" $leaf $offset $pads]
+      ::srsc_clock_buffer $input $feed $pad_buffer clkpad_$pads $x $y
+      dict set changes $leaf [list delayed clkpad_$pads $feed $offset]
       incr pads
-      incr delayed
-      incr moved
-      continue
+    } elseif {$offset > 15.0} {
+      set parent [[$feed getFirstOutput] getInst]
+      if {![string match BUF* [[$parent getMaster] getName]]} {
+        continue
+      }
+      $input disconnect
+      $input connect [[$parent findITerm A] getNet]
+      dict set changes $leaf [list lifted [$parent getName] $feed $offset]
     }
-    if {$offset <= 15.0} {
-      continue
-    }
-    set parent [[[$input getNet] getFirstOutput] getInst]
-    if {![string match BUF* [[$parent getMaster] getName]]} {
-      continue
-    }
-    $input disconnect
-    $input connect [[$parent findITerm A] getNet]
-    puts [format "Clock tree: port leaf %s at %+.1f ps moves above %s" $leaf $offset [$parent getName]]
-    incr lifted
-    incr moved
   }
-  if {$moved == 0} {
+  if {[dict size $changes] == 0} {
     break
   }
   estimate_parasitics -placement
+  set offsets [::srsc_port_leaf_offsets $port_flops]
+  set reverted 0
+  dict for {leaf change} $changes {
+    lassign $change kind buffer feed before
+    dict set settled $leaf 1
+    set after [dict get $offsets $leaf]
+    if {abs($after) < abs($before)} {
+      puts [format "Clock tree: port leaf %s %s (%s), %+.1f to %+.1f ps" $leaf $kind $buffer $before $after]
+      if {$kind eq "delayed"} {
+        incr delayed
+      } else {
+        incr lifted
+      }
+      continue
+    }
+    set input [[$block findInst $leaf] findITerm A]
+    $input disconnect
+    $input connect $feed
+    if {$kind eq "delayed"} {
+      set pad [$block findInst $buffer]
+      set pad_net [[$pad findITerm Y] getNet]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+    }
+    puts [format "Clock tree: port leaf %s not %s, %+.1f ps would become %+.1f ps" $leaf $kind $before $after]
+    incr undone
+    incr reverted
+  }
+  if {$reverted > 0} {
+    estimate_parasitics -placement
+  }
 }
-puts "Clock tree: $lifted port leaf buffers fed from one level up, $delayed delay buffers ahead of port leaves"
+puts "Clock tree: $lifted port leaf buffers fed from one level up, $delayed delay buffers ahead of port leaves, $undone changes undone"
 
 detailed_placement
 estimate_parasitics -placement
