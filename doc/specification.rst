@@ -500,6 +500,8 @@ On run r08 an output register of the delay IDFT came 42.9 ps before the mean (si
 A leaf buffer whose port registers are on average more than 15 ps late takes its input from one level up, which saves one buffer stage of about 40 ps.
 One whose port registers are on average more than 10 ps early gets a BUFx4 at its input, which adds about 20 ps at SS.
 Each round times the tree again, for up to four rounds, and the flow's log gives the earliest and latest port register after the tree, after these corrections and after the repair.
+Each leaf is changed at most once: a lift or a delay buffer that leaves its port registers further from the mean than before is undone, and an undone delay buffer is removed.
+On run r09 the rounds moved five leaves back and forth between a delay buffer and the net above it and left seven BUFx4 that drive nothing; with the rule, the same tree took 2 lifts and 2 delay buffers, undid 5 changes and left no unloaded buffer.
 The late side keeps more room because the clock wire model put r06's output registers 13 ps earlier than extraction did.
 
 Vt mix

@@ -31,6 +31,9 @@ r08  2026-12-21  f54f5f6 (make eco)          ECO routing      not timed  not tim
 r08  2026-12-21  36afd11 (make eco)          ECO routing      +0.8       0          +5.4       -         1,160   6,154 nets rerouted; 59 passes without change
 r08  2026-12-22  129f8e6 (make eco)          ECO routing      +6.2       0          +5.4       -         0       whole block rerouted, eight passes, 47.8 GB
 r08  2026-12-22  129f8e6 (make signoff)      GDS, sign-off    +6.2       0          +5.4       0         0       160,253 cells; fails electrical only (8 pins)
+r09  2026-12-22  cfe9e5f (make signoff)      clock tree       +0.03      0          +7.1       -         -       fresh clone; 2,694 hold buffers, 7 unloaded BUFx4
+r09  2026-12-22  cfe9e5f (make signoff)      global route     not read   not read   not read   0         -       1,068 setup endpoints, 1,530 hold buffers, 21 min
+r09  2026-12-22  cfe9e5f (make signoff)      ECO routing      +2.5       0          +7.2       -         0       route 42 min, ECO 53 min; cut off before sign-off
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  ======  ====================================
 
 Run r06 is the first to finish detailed routing and reach a GDS; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the extracted layout.
@@ -42,7 +45,7 @@ The r05 rows give slack after the repair of their step, from placement parasitic
 Records
 =======
 
-``signoff.csv`` is written by ``signoff run --record`` (run r06, commit b644d09): the figures that the next run's record check compares with.
+``signoff.csv`` is written by ``signoff run --record`` (run r08's first sign-off run, commit 129f8e6): the figures that the next run's record check compares with.
 
 - `r01_first_synthesis.rst`: the first full-size synthesis, three times the planned cell count, and the area cuts that followed.
 - `r02_ripple_adders.rst`: placed timing 440 ps short, traced to ABC's area-oriented mapping of adders and comparators.
@@ -53,4 +56,5 @@ Records
 - `r06_routed.rst`: r05's database routed to 8 router violations, streamed, and the first whole sign-off run in both modes: every miss with its figure, the worst paths per mode and corner, and the layout pictures.
 - `r07_make.rst`: the first ``make`` from a clean checkout with a fix at the cause of each of r06's misses (clock wire model fitted to extraction, gate and port-register balancing, clock-slew sizing, scan-flop sizing, denser M8, SRAM power counted once, padded placement), to global routing; the router's memory measured.
 - `r08_make.rst`: make from a clean build/ into detailed routing (0 violations at the router's own pass count), the router's memory and why it peaks at 47.6 GB, and the ECO stage's three runs inside make: the extraction that broke the routed wires, a stop on DRT-1231, a reroute of the touched nets that stalled at 1,160 violations while the repair held (+0.8/+5.4 ps), the fourth run, which routed the whole block again to 0 violations (+6.2/+5.4 ps), and the finish and sign-off of that make: SIGNOFF FAIL on the slew of 8 pins alone, with routing, lvs, slack, clocks and drop passing, and a second sign-off run after the finish stage's fix, cut off by a machine stop before its verdict.
+- `r09_make.rst`: ``make signoff`` from a fresh clone at cfe9e5f, with the port registers balanced on both sides in the tree, through the ECO stage in 2 h 23 min on a faster machine (route 42 min, ECO 53 min), cut off by a machine stop before the sign-off's verdict; its tree left 7 unloaded delay buffers, fixed at cf6bb41.
 - `r05_routed.rst`: the first full pass, from r04's placement: SRAM clocks and clock gates balanced after the tree, hold repair converging, global routing without overflow, and detailed routing stopped after its first pass with 41,696 violations, most on M2.
