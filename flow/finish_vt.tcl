@@ -9,6 +9,8 @@
 # It reads the ECO stage's extraction of the same database, stops with an
 # error where a driver has no faster twin of the same size, where a pin stays
 # over its limit, or where hold or setup would fail, and writes 6_1_fill.odb.
+# The same swaps then mend the setup paths that the ECO's rerouting has left
+# short, in the same way.
 
 set vt_margin 0.95
 set vt_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
@@ -81,7 +83,7 @@ foreach round {1 2} {
     if {[llength $driver] != 1} {
       error "finish_vt: $pin_name ($pin_slew ps) has no single driver pin"
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set master [$inst getMaster]
     set name [$master getName]
     if {[lsearch -exact $seen [$inst getName]] >= 0} {
@@ -109,6 +111,73 @@ foreach round {1 2} {
     break
   }
 }
+
+# Setup misses that the ECO stage's rerouting leaves: the ECO repairs on the
+# extraction of the routes that it then destroys, and the new routes differ
+# by a few ps (run r10: repaired to +0.6 ps, -6.6 ps after the reroute on 2
+# endpoints). Every path within vt_setup_margin of failing gets the SLVT twin
+# of each cell that drives it, from the launching register on; clock nets are
+# left alone. Up to three rounds, each on the paths that are still short.
+set vt_setup_margin 3.0
+proc vt_setup_cells {margin} {
+  set block [ord::get_db_block]
+  set cells {}
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  foreach path_end $ends {
+    set path [$path_end path]
+    foreach pin [$path pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        error "finish_vt: [get_full_name $pin] on a setup path has no pin in the database"
+      }
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set inst_name [[$iterm getInst] getName]
+      if {[lsearch -exact $cells $inst_name] < 0} {
+        lappend cells $inst_name
+      }
+    }
+  }
+  return [list [llength $ends] $cells]
+}
+set setup_swapped {}
+foreach round {1 2 3} {
+  lassign [vt_setup_cells $vt_setup_margin] ends cells
+  puts [format "finish_vt: setup round %d, %d endpoints within %.1f ps, worst %.2f ps, %d cells on their paths" \
+    $round $ends $vt_setup_margin [expr {[sta::worst_slack_cmd max] * 1e12}] [llength $cells]]
+  if {$ends == 0} {
+    break
+  }
+  set count [llength $setup_swapped]
+  foreach inst_name $cells {
+    set inst [$block findInst $inst_name]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin_name]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+      puts "finish_vt: no SLVT twin of the same size for $inst_name ($name)"
+      continue
+    }
+    puts "finish_vt: setup path cell $inst_name $name -> $twin_name"
+    if {![$inst swapMaster $twin]} {
+      error "finish_vt: $inst_name can't take $twin_name"
+    }
+    lappend setup_swapped $inst_name
+  }
+  if {[llength $setup_swapped] == $count} {
+    break
+  }
+}
+lappend swapped {*}$setup_swapped
+puts "finish_vt: [llength $setup_swapped] cells on setup paths swapped to SLVT"
+
 set left [vt_slew_pins 1.0]
 set setup_after [sta::worst_slack_cmd max]
 set hold_after [sta::worst_slack_cmd min]

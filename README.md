@@ -69,7 +69,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model self-test, checks that the committed cases match the generator, runs the four-state Icarus simulation, runs `signoff run signoff/srsc.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macros, supplies), runs `signoff run --early` on the placed database and the floorplan and scan check, and ends with a line `N passed, N failed`.
 Independent checks run side by side, and each step prints its start, end and seconds.
-A rehearsal of `.ci/run` at commit 2afb117 on a clean clone with an empty HOME gave `8 passed, 0 failed` in 28 min 29 s, beside the finish stage of a `make signoff` (28 min 39 s at 36afd11 beside an ECO routing run, 32 min 49 s at 36aac85, 39 min 21 s before the steps ran side by side); the commits after it change records and documents, which CI does not run. That is over the 20-minute aim. The flow step takes most of it: synthesis, floorplan and global placement took 29 min 24 s in that rehearsal, beside the bench, coverage and mutants, and 19 min 1 s in run r08 on an otherwise idle machine; the early sign-off after them takes 3 to 3.5 min.
+CI's own run of the landing at commit cf6bb41 passed in 681 s (11 min 21 s), within the 20-minute aim; its machine's load is not known here.
+A rehearsal of `.ci/run` at commit 2afb117 on a clean clone with an empty HOME gave `8 passed, 0 failed` in 28 min 29 s, beside the finish stage of a `make signoff` (28 min 39 s at 36afd11 beside an ECO routing run, 32 min 49 s at 36aac85, 39 min 21 s before the steps ran side by side); the commits after it change records and documents, which CI does not run. The rehearsals were over the 20-minute aim. The flow step takes most of it: synthesis, floorplan and global placement took 29 min 24 s in that rehearsal, beside the bench, coverage and mutants, and 19 min 1 s in run r08 on an otherwise idle machine; the early sign-off after them takes 3 to 3.5 min.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/srsc.toml` and the project's own checks on the final database, and ends with each verdict.
 It runs outside CI. At run r08's stage times it adds up to about 7 h 50 min (2 h 1 min to global routing, 1 h 48 min of detailed routing, 2 h 11 min for the ECO stage, which repairs and then routes the whole block again, 19 min for the finish, 67 min for `signoff run` at 12 jobs and about half an hour for the views and the project's checks), more than one session, so a run resumes from the content-keyed stages in `build/`.
