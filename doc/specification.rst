@@ -551,6 +551,12 @@ The stage stops with an error where such a driver has no faster twin of the same
 Run r08's sign-off found 8 input pins over the slow corner's 320 ps on two nets that the ECO stage's timing repair does not look at: a NOR2x1 driving 85 µm of wire to three loads (367 ps) and a BUFx6f driving 71 loads (325 ps).
 With their two drivers in SLVT the sign-off's timer read 258 and 307 ps on the same extraction, with setup and hold unchanged at SS (a trial outside the flow on that run's final database, ``runs/r08_make.rst``).
 
+The same swaps then mend the setup paths that the ECO stage's rerouting leaves short.
+The ECO stage repairs on the extraction of routes that it then destroys, and the new routes differ from the old by a few ps on a path: run r10's ECO stage repaired setup to +0.6 ps and read -6.6 ps on 2 endpoints after routing the whole block again (run r09's read +2.5 ps).
+Every setup path within 3 ps of failing gets the SLVT twin of each cell that drives it, from the launching register on, clock nets aside, for up to three rounds.
+On r10's ECO database that swapped 33 cells on the two paths, and setup went from -6.6 to +5.8 ps with hold unchanged at +5.9 ps (``runs/r10_make.rst``).
+A repair margin in the ECO stage itself would address the cause; it is not set, since it changes the ECO stage and its hour of routing.
+
 Scan
 ====
 
