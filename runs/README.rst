@@ -34,10 +34,14 @@ r08  2026-12-22  129f8e6 (make signoff)      GDS, sign-off    +6.2       0      
 r09  2026-12-22  cfe9e5f (make signoff)      clock tree       +0.03      0          +7.1       -         -       fresh clone; 2,694 hold buffers, 7 unloaded BUFx4
 r09  2026-12-22  cfe9e5f (make signoff)      global route     not read   not read   not read   0         -       1,068 setup endpoints, 1,530 hold buffers, 21 min
 r09  2026-12-22  cfe9e5f (make signoff)      ECO routing      +2.5       0          +7.2       -         0       route 42 min, ECO 53 min; cut off before sign-off
+r10  2026-12-22  cf6bb41 (make signoff)      global route     not read   not read   not read   0         -       fresh clone; 1,053 setup endpoints, 1,349 hold buffers
+r10  2026-12-22  cf6bb41 (make signoff)      ECO routing      -6.6       -0.007     +5.8       -         0       whole block rerouted; finish stopped on setup
+r10  2026-12-22  abc8102 (make signoff)      GDS, sign-off    +5.8       0          +5.8       0         0       SIGNOFF PASS; clock report +31.2 ps at SS
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  ======  ====================================
 
 Run r06 is the first to finish detailed routing and reach a GDS; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the extracted layout.
 The r03 and r04 clock-tree rows are trials whose repair was stopped. Their WNS and TNS are after setup repair, and the r04 hold figure is where hold repair stood when it was stopped.
+The last r10 row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the first layout that passes the sign-off command; the r09 and r10 ECO rows give the ECO stage's own extraction after its rerouting.
 The last r08 row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func; the router's and the sign-off's routing check count 0): its only miss is the slew at SS on 8 pins, which the finish stage mends since 2afb117, not yet run in make.
 The r08 ECO rows give the stage's extraction after its repair and rerouting (setup at SS, hold the worst over SS and FF) and the router's own count at its end; the first ECO run, which extracted in the session that it routed, crashed and has no row. The r08 detailed-route row gives the ECO stage's own extraction of the routed layout before its repair (setup at SS on 8 endpoints, hold the worst over SS and FF), which matched the sign-off's figures on r06; its DRC count is the router's own.
 The r05 rows give slack after the repair of their step, from placement parasitics after the clock tree and from global routes after global routing, with hold over both corners. Its DRC count is the router's own after its first pass, when it was stopped.
@@ -45,7 +49,7 @@ The r05 rows give slack after the repair of their step, from placement parasitic
 Records
 =======
 
-``signoff.csv`` is written by ``signoff run --record`` (run r08's first sign-off run, commit 129f8e6): the figures that the next run's record check compares with.
+``signoff.csv`` is written by ``signoff run --record`` (run r10, final database at commit abc8102): the figures that the next run's record check compares with.
 
 - `r01_first_synthesis.rst`: the first full-size synthesis, three times the planned cell count, and the area cuts that followed.
 - `r02_ripple_adders.rst`: placed timing 440 ps short, traced to ABC's area-oriented mapping of adders and comparators.
@@ -57,4 +61,5 @@ Records
 - `r07_make.rst`: the first ``make`` from a clean checkout with a fix at the cause of each of r06's misses (clock wire model fitted to extraction, gate and port-register balancing, clock-slew sizing, scan-flop sizing, denser M8, SRAM power counted once, padded placement), to global routing; the router's memory measured.
 - `r08_make.rst`: make from a clean build/ into detailed routing (0 violations at the router's own pass count), the router's memory and why it peaks at 47.6 GB, and the ECO stage's three runs inside make: the extraction that broke the routed wires, a stop on DRT-1231, a reroute of the touched nets that stalled at 1,160 violations while the repair held (+0.8/+5.4 ps), the fourth run, which routed the whole block again to 0 violations (+6.2/+5.4 ps), and the finish and sign-off of that make: SIGNOFF FAIL on the slew of 8 pins alone, with routing, lvs, slack, clocks and drop passing, and a second sign-off run after the finish stage's fix, cut off by a machine stop before its verdict.
 - `r09_make.rst`: ``make signoff`` from a fresh clone at cfe9e5f, with the port registers balanced on both sides in the tree, through the ECO stage in 2 h 23 min on a faster machine (route 42 min, ECO 53 min), cut off by a machine stop before the sign-off's verdict; its tree left 7 unloaded delay buffers, fixed at cf6bb41.
+- `r10_make.rst`: ``make signoff`` from a fresh clone at cf6bb41 to the ECO stage (route 51 min, ECO 69 min, -6.6 ps after the ECO's reroute), the finish stage's setup swaps added at abc8102 and the same make resumed: **SIGNOFF PASS** for level ``srsc``, with the project's clock report failing at SS on the specification's 30 ps port-skew budget (+31.2 ps; the sign-off reads 36.1 ps); the routed picture is ``r10_routed.png``.
 - `r05_routed.rst`: the first full pass, from r04's placement: SRAM clocks and clock gates balanced after the tree, hold repair converging, global routing without overflow, and detailed routing stopped after its first pass with 41,696 violations, most on M2.

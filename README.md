@@ -6,51 +6,55 @@ It is one flat ASAP7 hard macro clocked at 1.0625 GHz (941 ps at SS), with eight
 
 ![Placed design, run r07](runs/r07_placed.png)
 
-Run r07 as placed by `make` (the picture comes from `make flow-image`; run r08 repeated r07's placement exactly): the eight SRAMs in one row across the middle, the spatial DFT (blue) in the west behind the input pins, the delay IDFT (purple) above and below the row, power (orange), top-K (brown) and output framer (pink) in the east before the output pins; grey cells are those that synthesis named without their unit. Clock, reset and scan pins are on the south edge. The routed layout of run r08, drawn from its GDS with the signal layers M2 to M7 (`flow/gds_image.py`), is in `runs/r08_routed.png`.
+Run r07 as placed by `make` (the picture comes from `make flow-image`; runs r08 to r10 had the same stage inputs up to placement): the eight SRAMs in one row across the middle, the spatial DFT (blue) in the west behind the input pins, the delay IDFT (purple) above and below the row, power (orange), top-K (brown) and output framer (pink) in the east before the output pins; grey cells are those that synthesis named without their unit. Clock, reset and scan pins are on the south edge. The routed layout of run r10, drawn from its GDS with the signal layers M2 to M7 (`flow/gds_image.py`), is in `runs/r10_routed.png`.
 
 ## Status
 
-**The block is not signed off.**
-Its last complete sign-off run (`make signoff` at commit 129f8e6) ended `SIGNOFF FAIL` on the slew of 8 pins at SS alone; the finish stage mends those since commit 2afb117, and no complete sign-off run has read that yet.
-The RTL is frozen at commit 775d495.
-The figures below are from run r08's first sign-off run (`make signoff` at commit 129f8e6, `runs/r08_make.rst`) unless a row names another run.
+**Run r10 gives `SIGNOFF PASS` for level `srsc`, and the block does not yet meet its specification on one figure: the port-register clock skew at SS.**
+Run r10 is `make signoff` from a fresh clone with an empty `build/` (`runs/r10_make.rst`): synthesis to the ECO stage ran at commit cf6bb41, where the finish stage stopped on setup (-6.6 ps after the ECO stage's reroute), and the same make, fast-forwarded to commit abc8102 (the finish stage mends such paths by Vt swaps), took over from the ECO stage's content-keyed stamp and ran the finish stage, the views, `signoff run -j 12 --record` and the project's checks.
+Every figure below is from that run, final database at commit abc8102, unless a row names another run.
 
-Run r08 is `make` from an empty `build/` on one machine of this kind, resumed over four sessions from the stages' content-keyed stamps; the checkout was the working one, not a fresh clone, and the ECO and finish stages ran again where their inputs changed.
-Synthesis to global routing ran at commit c87ad32 and repeated run r07 exactly (2 h 1 min); detailed routing at 7f3c2d0 reached 0 violations at the router's own pass count (six passes, 1 h 48 min at 12 threads); the ECO stage (`flow/eco.tcl`, run at 129f8e6) repaired the routed block on its own extraction (setup -13.56 to +6.23 ps, hold -27.07 to +5.36 ps, with 4 Vt swaps and 431 hold buffers), then destroyed every signal wire, kept the global routes and routed the whole block again to **0 violations** in eight passes (2 h 11 min).
-The first sign-off run on that layout (`make signoff` at 129f8e6) passed routing, lvs, drc, slack, clocks and drop, and failed one check: 8 input pins over the slow corner's 320 ps slew limit on two nets that the ECO's timing repair does not look at. The finish stage now swaps such a net's driver for its SLVT twin on the routed database, which moves no wire (`flow/finish_vt.tcl`, commit 2afb117; in a trial on that layout, 2 drivers swapped, 0 pins left over, slack unchanged).
-The second sign-off run (`make signoff` at commit 8cd2ad2), which was to read that, was cut off by a machine stop inside `signoff run`, before its verdict, and its results went with that machine's `build/`; `runs/signoff.csv` stays from the first run.
-The machine after it started with an empty `build/`, so the next complete run starts again from synthesis.
-The router peaks at 47.8 GB at 12 threads in the route and ECO stages, the whole of this 48.3 GB machine, with up to 5.4 GB in a swap file that no checkout makes: a machine of this kind without swap does not yet run them (`dr_memory`).
-Besides the electrical miss above, which has no pending row because the next sign-off run judges its fix, what is open stands, each with its figure, in `signoff/pending`:
+Closed in run r10: setup and hold at every corner in both modes, routing to 0 violations at the router's own pass count, drc, lvs, the electrical limits, the clock-pin slew, static drop with a margin under 2%, the size, the outline goal, the bench, coverage, mutants, equivalence, the four-state run, the Vt mix, the floorplan and scan check, and the scan shift through all 8 chains; `runs/signoff.csv` is written from it.
+Open, each with its figure in `signoff/pending`:
 
 | Pending row | Figure |
 |---|---|
-| `clock_report` | the specification's 30 ps budget for the output-port registers' skew: the sign-off reads 42.9 ps at SS on r08 (within the tool's 47.05 ps); r06's clock report read 40.1 ps |
-| `dr_memory` | the router peaks at 47.6 GB (r08 route stage) and 47.8 GB (ECO), at this machine's memory; five attempts, none enough (3 threads: 13.1 GB before 10% against 16.8 at 10% with 12; half-step routing cells: 32.7 GB through half the pass, no clear saving, for twice the time) |
+| `clock_report` | the specification's 30 ps budget for the port registers' skew, missed at SS alone: the sign-off reads 36.1 ps (`u_out_framer.tap_word[14][8]`, a scan-chain end; its own bar is 47.05 ps), and the project's clock report +31.2 ps on the output-stream registers (3 of 54 over), so the clock check of `make signoff` fails; TT 26.0 ps and FF 21.0 ps pass |
+| `dr_memory` | the router peaks at 47.6 GB (r10 route stage) and 47.3 GB (ECO), the whole of this 48.3 GB machine: r10 used up to 5.5 GB of a swap file made by hand, so a machine of this kind without swap does not yet run `make signoff`; five attempts, none enough |
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +6.2 ps at SS in func (+252.6 ps at TT, +377.9 ps at FF); +6.67 ns in shift | r08 sign-off, 129f8e6 |
-| Hold | met at every corner, 8 ps uncertainty | +8.3 ps at SS, +10.9 ps at TT, +5.4 ps at FF, in both modes | r08 sign-off, 129f8e6 |
-| Throughput | one matrix per 1,024 cycles, at least 512 per 0.5 ms slot | 1,024 cycles (518.9 per slot at 941 ps) | bench, r08 sign-off |
-| Latency | fixed, at most 1,120 cycles | 1,084 for every matrix of every run | bench, r08 sign-off |
-| Corner-turn stalls | 0 | 0 | bench, r08 sign-off |
-| Outline | 2:1, 46% starting utilization; die at most 69,215 um2 | 372.06 x 186.03 um (69,214 um2), fixed in the floorplan; 46.0% | r08 sign-off (goals), r07 floorplan |
-| Pins | input west, output east, clock, reset and scan south | as required, bit 0 southmost; pin order in `doc/pin_order.csv` | floorplan check on r06 |
-| Routing layers | M1 to M7 | routed on M2 to M7; 0 nets above M7 | r08 sign-off, 129f8e6 |
-| Vt mix | SLVT at most 35% of cells | 3.1% of 182,577 logic cells | vt-mix on r06, a85c105 |
-| Clock tree | port registers within 30 ps of the mean; clock slew at most 60 ps at TT | clock-pin slew at TT 48.9 ps at most over 15,276 register pins; port-register skew 42.9 ps at SS, 25.6 ps at TT, 20.3 ps at FF (the sign-off's figure; over the 30 ps budget at SS) | r08 sign-off, 129f8e6 |
-| Static IR drop | at most 2% per rail, SRAMs at 3 mW | 1.25% on VSS, 1.19% on VDD, with the SoC's feed every 50 um | r08 sign-off, 129f8e6 |
-| Cells | about 165,000 as placed; at most 495,000 after synthesis, buffers and ties aside | 160,253 after synthesis (the size check passes) | r08 sign-off, 129f8e6 |
-| Coverage | 90% of lines and branches | 100% of 727 lines and 227 branches, 34 unreachable case items left out with reasons | r06 sign-off, b644d09; passes in r08's |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | r06 sign-off, b644d09; passes in r08's |
-| Scan | 8 balanced chains, every flop but the synchronizer's two | 8 chains of 1,909 or 1,910 flops, 15,274 of 15,276 flops; shift simulation passes on the final netlist | floorplan check and scan shift on r06 |
-| DRC, LVS, routing | clean | drc: 258 rules, clean; lvs: 0 shorts, 0 opens; routing: 0 violations, 0 of 182,994 nets open | r08 sign-off, 129f8e6 |
-| Electrical | the library's limits | 8 input pins over the 320 ps slew limit at SS (worst 367.2 ps), the rest and capacitance within their limits at every corner; a trial of the finish stage's Vt swaps on that layout leaves 0 pins over (2afb117), not yet read by a sign-off run | r08 sign-off, 129f8e6 |
-| Power | (workload at the signed-off period) | 97.7 mW at TT on the workload, each SRAM at 3 mW | r08 sign-off, 129f8e6 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on electrical (the 8 pins above); routing, lvs, slack and clocks failed only on pending rows that the same run showed were no longer needed, and which are removed | r08 sign-off, 129f8e6 |
+`signoff run signoff/srsc.toml --release -j 12` on run r10's results, from the release clone at commit 232fdd2 (which names the committed models under `[[rebuilt]]`), gave `SIGNOFF PASS srsc: 30 passed`, `rebuilt` and `record` among them. The sign-off does not count the project's own rows, so its release bars pass while the two rows above stay open.
 
+| Target | Specification | Measured (run r10, abc8102, unless named) |
+|---|---|---|
+| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +5.8 ps at SS in func (+226.5 ps at TT, +290.9 ps at FF); +1.37 ns at SS in shift |
+| Hold | met at every corner, 8 ps uncertainty | +8.2 ps at SS, +11.0 ps at TT, +5.8 ps at FF, in both modes |
+| Throughput | one matrix per 1,024 cycles, at least 512 per 0.5 ms slot | 1,024 cycles (518.9 per slot at 941 ps) |
+| Latency | fixed, at most 1,120 cycles | 1,084 for every matrix of every run |
+| Corner-turn stalls | 0 | 0 |
+| Outline | 2:1, 46% starting utilization; die at most 69,215 um2 | 372.06 x 186.03 um (69,214 um2), fixed in the floorplan; 50.1% of the core as placed |
+| Pins | input west, output east, clock, reset and scan south | as required, bit 0 southmost; pin order in `doc/pin_order.csv`, which the floorplan check and `make views` compare with the database |
+| Routing layers | M1 to M7 | routed on M2 to M7; 0 nets above M7 |
+| Vt mix | SLVT at most 35% of cells | 2.0% of 182,229 cells (`make vt-mix` on the final database) |
+| Clock tree | port registers within 30 ps of the mean; clock slew at most 60 ps at TT | clock-pin slew at TT 51.7 ps at most over 15,276 register pins, 31.0 ps at the SRAMs; port-register skew 36.1 ps at SS (**over the budget**), 26.0 ps at TT, 21.0 ps at FF (sign-off); the project's clock report: +31.2 ps at SS on the output registers (**fails**), +15.9 ps on the input registers |
+| Static IR drop | at most 2% per rail, SRAMs at 3 mW | 1.26% on VSS, 1.19% on VDD, with the SoC's feed every 50 um |
+| Cells | about 165,000 as placed; at most 495,000 after synthesis, buffers and ties aside | 160,253 after synthesis (the size check passes), 182,229 placed |
+| Coverage | 90% of lines and branches | 100% of lines and branches, 34 unreachable case items left out with reasons |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 |
+| Scan | 8 balanced chains, every flop but the synchronizer's two | 8 chains of 1,909 or 1,910 flops, 15,274 of 15,276 flops; shift simulation passes on the final netlist (3,852 shift cycles) |
+| DRC, LVS, routing | clean | drc: 258 rules on 145 of the die's 722 windows, 0 violations; lvs: 0 shorts, 0 opens; routing: 0 violations, 0 of 183,050 nets open |
+| Electrical | the library's limits | 0 pins over at every corner; worst slew 319.5 ps against 320 ps at SS |
+| Power | (workload at the signed-off period) | 97.7 mW at TT on the workload, 1.13 mW of it leakage and 9.0 mW the clock network, each SRAM at 3 mW |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable in this run) |
+
+The sign-off checks drc on a sample of windows (its note: 145 of 722); the rest of the die was not run through the deck.
 The planned size was corrected at the RTL freeze: the first estimate was 52,000 cells, the first full synthesis measured three times it, and the design keeps 4 lanes at the planned rate, since the limits held the 4-lane throughput and latency (specification, section Sizing parameter).
+
+## Release 1.0
+
+Release 1.0 is not made yet. The sign-off's release bars pass on run r10, but the project's own clock report fails at SS and the route and ECO stages still need swap on a 48 GB machine (the two rows above), and the release waits for both.
+What it is to hand over is built and checked: `make signoff` builds every view of issue 10 from the final database into `build/flow/results/asap7/srsc/base/views` (`make views` alone on an existing final database), and run r10's views all passed their own checks (`doc/integration.rst`, section Hand-off views).
+The timing models that it hands over are committed as `views/srsc_SS.lib` and `views/srsc_FF.lib` from run r10 and named under `[[rebuilt]]`, so every later sign-off run compares its own models with them.
+Known limitations: the port-register skew at SS above, the router's memory above, SRAMs without layout (the platform's `fakeram_256x128` has none), and what `doc/integration.rst` lists under What was not checked.
 
 ## RTL freeze
 
@@ -70,10 +74,11 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model self-test, checks that the committed cases match the generator, runs the four-state Icarus simulation, runs `signoff run signoff/srsc.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macros, supplies), runs `signoff run --early` on the placed database and the floorplan and scan check, and ends with a line `N passed, N failed`.
 Independent checks run side by side, and each step prints its start, end and seconds.
 CI's own run of the landing at commit cf6bb41 passed in 681 s (11 min 21 s), within the 20-minute aim; its machine's load is not known here.
-A rehearsal of `.ci/run` at commit 2afb117 on a clean clone with an empty HOME gave `8 passed, 0 failed` in 28 min 29 s, beside the finish stage of a `make signoff` (28 min 39 s at 36afd11 beside an ECO routing run, 32 min 49 s at 36aac85, 39 min 21 s before the steps ran side by side); the commits after it change records and documents, which CI does not run. The rehearsals were over the 20-minute aim. The flow step takes most of it: synthesis, floorplan and global placement took 29 min 24 s in that rehearsal, beside the bench, coverage and mutants, and 19 min 1 s in run r08 on an otherwise idle machine; the early sign-off after them takes 3 to 3.5 min.
+A rehearsal of `.ci/run` at commit 232fdd2 on a clean clone with an empty HOME gave `8 passed, 0 failed` in 18 min 54 s (1,134 s) beside run r10's `signoff run` at 12 jobs: the flow step took 17 min 24 s of it, synthesis to global placement, while the bench, coverage and mutants (5 min 38 s) ran beside it.
+Earlier rehearsals on a machine about half as fast were over the aim: 28 min 29 s at 2afb117 beside the finish stage of a `make signoff` (28 min 39 s at 36afd11 beside an ECO routing run, 32 min 49 s at 36aac85, 39 min 21 s before the steps ran side by side). The flow step takes most of the time: synthesis, floorplan and global placement took 29 min 24 s in the 2afb117 rehearsal and 19 min 1 s in run r08 on an otherwise idle machine of that kind; the early sign-off after them takes 1.5 to 3.5 min.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/srsc.toml` and the project's own checks on the final database, and ends with each verdict.
-It runs outside CI. At run r08's stage times it adds up to about 7 h 50 min (2 h 1 min to global routing, 1 h 48 min of detailed routing, 2 h 11 min for the ECO stage, which repairs and then routes the whole block again, 19 min for the finish, 67 min for `signoff run` at 12 jobs and about half an hour for the views and the project's checks), more than one session, so a run resumes from the content-keyed stages in `build/`.
+It runs outside CI. Run r10 on this machine (15 cores, 48 GB) adds up to about 4 h from a clean checkout: 53 min to global routing, 51 min of detailed routing, 69 min for the ECO stage, which repairs and then routes the whole block again, 12 min for the finish, 9 min for the views, 37 min for `signoff run` at 12 jobs and 7 min for the project's checks. Run r08's stages on a machine about half as fast added up to about 7 h 50 min, more than one session; a run resumes from the content-keyed stages in `build/`. The route and ECO stages need about 48 GB and, on a 48 GB machine, a swap file (`dr_memory`).
 
 Other targets:
 
@@ -104,5 +109,6 @@ Other targets:
 | `flow/` | OpenROAD-flow-scripts settings and the project's Tcl for floorplan, macros, pins, power grid, scan, clock tree, routing, ECO and views |
 | `scripts/` | the project's own checks: floorplan and scan targets, four-state run, Vt mix, scan shift simulation, clock-tree report; CI and `make signoff` |
 | `signoff/` | `srsc.toml`, the locked `srsc.limits.toml`, and `pending` |
+| `views/` | the Liberty models at SS and FF that the release hands over, written by `make views` (run r10) and compared with each run's own by the sign-off |
 | `doc/` | specification, interface description, design review, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
