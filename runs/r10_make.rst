@@ -212,6 +212,25 @@ Project checks
 The report's port groups are the stream registers (67 input and 54 output); the sign-off's port registers (136) also hold the scan-chain ends, and its worst, ``u_out_framer.tap_word[14][8]`` at +36.1 ps, is over the specification's 30 ps too. That the report leaves the scan-chain ends out is a weakness of the report, listed in the ``clock_report`` row.
 The gated branch of ``u_spatial_dft.g_half[1].g_slot[8]`` that the tree's lift moved (above) reads 597.1 to 656.3 ps at SS on extraction, the latest registers of the block, 73 ps after the mean.
 
+Trial after the run: the output framer's leaf clock buffers
+==============================================================
+
+A Vt swap moves no wire, so the late output registers can be brought earlier on the routed database.
+As a trial outside the flow (an OpenROAD session on r10's final database, not committed), the 35 leaf clock buffers that drive the output-stream registers and ``u_out_framer.tap_word[14]`` (all ``BUFx8_ASAP7_75t_R``) were swapped for their SLVT twins, and the project's clock report and a timing session per corner were run on the sign-off's extraction.
+The timing session reproduced the sign-off's figures on the unchanged database exactly (+5.82 ps setup and +8.16 ps hold at SS, +5.85 ps hold at FF).
+
+=============================================  =======================  =======================
+Figure (sign-off's extraction)                 r10 final database       leaves swapped
+=============================================  =======================  =======================
+Output registers from the mean, SS             +7.2 to +31.2 ps (fail)  -11.6 to +7.2 ps (pass)
+Output registers from the mean, FF             -7.2 to +9.6 ps          -13.6 to +0.5 ps
+Setup at SS, func                              +5.82 ps                 -9.91 ps
+Hold at SS / FF, func                          +8.16 / +5.85 ps         +4.35 / +2.48 ps
+=============================================  =======================  =======================
+
+The swap closes the skew budget at every corner, and costs setup on the paths that the output registers capture, which are now clocked about 20 ps earlier.
+The next attempt at ``clock_report`` is therefore a finish-stage step that swaps only the leaves of registers over about +20 ps on the ECO stage's extraction, ahead of the setup swaps that then mend the paths into them, with hold checked at FF after both.
+
 What r10 leaves
 ===============
 

@@ -19,7 +19,7 @@ Open, each with its figure in `signoff/pending`:
 
 | Pending row | Figure |
 |---|---|
-| `clock_report` | the specification's 30 ps budget for the port registers' skew, missed at SS alone: the sign-off reads 36.1 ps (`u_out_framer.tap_word[14][8]`, a scan-chain end; its own bar is 47.05 ps), and the project's clock report +31.2 ps on the output-stream registers (3 of 54 over), so the clock check of `make signoff` fails; TT 26.0 ps and FF 21.0 ps pass |
+| `clock_report` | the specification's 30 ps budget for the port registers' skew, missed at SS alone: the sign-off reads 36.1 ps (`u_out_framer.tap_word[14][8]`, a scan-chain end; its own bar is 47.05 ps), and the project's clock report +31.2 ps on the output-stream registers (3 of 54 over), so the clock check of `make signoff` fails; TT 26.0 ps and FF 21.0 ps pass. A trial on r10's layout with the output registers' 35 leaf clock buffers in SLVT passes the clock report at every corner but takes setup at SS to -9.9 ps (`runs/r10_make.rst`) |
 | `dr_memory` | the router peaks at 47.6 GB (r10 route stage) and 47.3 GB (ECO), the whole of this 48.3 GB machine: r10 used up to 5.5 GB of a swap file made by hand, so a machine of this kind without swap does not yet run `make signoff`; five attempts, none enough |
 
 `signoff run signoff/srsc.toml --release -j 12` on run r10's results, from the release clone at commit 232fdd2 (which names the committed models under `[[rebuilt]]`), gave `SIGNOFF PASS srsc: 30 passed`, `rebuilt` and `record` among them. The sign-off does not count the project's own rows, so its release bars pass while the two rows above stay open.
