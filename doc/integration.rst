@@ -318,3 +318,4 @@ What was not checked
 - The scan description in an ATPG tool, and capture in any simulation.
 - Leakage at SS, and the drop of the SoC's grid.
 - The SRAM layout, which the platform does not have.
+- The sign-off's drc on the whole die. It ran the deck on 145 of the die's 722 windows in run r10, 0 violations there.
