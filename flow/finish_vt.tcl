@@ -112,6 +112,112 @@ foreach round {1 2} {
   }
 }
 
+# Late port registers
+# The tree balances the port registers on the flow's clock wire model, and the
+# extraction of the routed tree reads the output framer's latest leaves about
+# 10 ps later than that (run r10: +26.9 ps at the estimate, +31.2 ps in the
+# clock report and +36.1 ps in the sign-off, against the 30 ps budget). The
+# leaf buffer of every port register more than vt_port_late after the mean
+# arrival at the slow corner becomes its SLVT twin, which brings its registers
+# some 20 ps earlier. This comes ahead of the setup swaps, which then mend the
+# paths into those registers.
+set vt_port_late 18.0
+proc vt_port_registers {} {
+  set registers {}
+  # The flow's SDC leaves scan_en free, which reaches every scan flop; the
+  # functional mode holds it at 0.
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  foreach {ports side} [list $inputs endpoint [all_outputs] startpoint] {
+    if {$side eq "endpoint"} {
+      set paths [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    }
+    foreach path $paths {
+      set pin [get_property $path $side]
+      if {![$pin is_top_level_port]} {
+        dict set registers [get_full_name [$pin instance]] 1
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+proc vt_port_offsets {registers} {
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict exists $means slow]} {
+    error "finish_vt: no mean clock arrival at the slow corner"
+  }
+  set mean [dict get $means slow]
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict set arrivals [get_full_name [$pin instance]] [list [dict get $corners slow] $pin]
+  }
+  set offsets {}
+  foreach register $registers {
+    if {![dict exists $arrivals $register]} {
+      if {[string match ICG* [get_property [get_cells $register] ref_name]]} {
+        continue
+      }
+      error "finish_vt: port register $register has no clock arrival"
+    }
+    lassign [dict get $arrivals $register] arrival pin
+    dict set offsets $register [list [expr {($arrival - $mean) * 1e12}] $pin]
+  }
+  return $offsets
+}
+proc vt_offset_range {offsets} {
+  set values {}
+  dict for {register entry} $offsets {
+    lappend values [lindex $entry 0]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set port_registers [vt_port_registers]
+set port_offsets [vt_port_offsets $port_registers]
+lassign [vt_offset_range $port_offsets] low high
+puts [format "finish_vt: %d port registers, %+.1f to %+.1f ps from the mean arrival at the slow corner" \
+  [llength $port_registers] $low $high]
+set port_leaves {}
+dict for {register entry} $port_offsets {
+  lassign $entry offset clock_pin
+  if {$offset <= $vt_port_late} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    error "finish_vt: the clock pin of $register has no single driver"
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {[lsearch -exact $port_leaves [$inst getName]] >= 0} {
+    continue
+  }
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin_name]} {
+    puts [format "finish_vt: port register %s at %+.1f ps, its leaf %s (%s) has no faster twin" $register $offset [$inst getName] $name]
+    continue
+  }
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} {
+    error "finish_vt: no SLVT twin of the same size for [$inst getName] ($name)"
+  }
+  puts [format "finish_vt: port register %s at %+.1f ps: leaf %s %s -> %s" $register $offset [$inst getName] $name $twin_name]
+  if {![$inst swapMaster $twin]} {
+    error "finish_vt: [$inst getName] can't take $twin_name"
+  }
+  lappend port_leaves [$inst getName]
+}
+set port_offsets [vt_port_offsets $port_registers]
+lassign [vt_offset_range $port_offsets] low high
+puts [format "finish_vt: %d port leaves swapped to SLVT; port registers %+.1f to %+.1f ps from the mean arrival" \
+  [llength $port_leaves] $low $high]
+lappend swapped {*}$port_leaves
+
 # Setup misses that the ECO stage's rerouting leaves: the ECO repairs on the
 # extraction of the routes that it then destroys, and the new routes differ
 # by a few ps (run r10: repaired to +0.6 ps, -6.6 ps after the reroute on 2

@@ -249,13 +249,15 @@ if {[llength $bare]} {
   fail "[llength $bare] clock nets have no parasitics, such as [join [lrange $bare 0 2] {, }]"
 }
 
-# Port registers: the ends of the paths from the input stream and the starts
-# of the paths to the output stream
-foreach {group ports side} {input s_axis_* endpoint output m_axis_* startpoint} {
+# Port registers: the ends of the paths from every input but the clock and
+# the starts of the paths to every output, scan-chain ends included
+foreach {group side} {input endpoint output startpoint} {
   if {$group eq "input"} {
-    set paths [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    set ports [all_inputs -no_clocks]
+    set paths [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
   } else {
-    set paths [find_timing_paths -to [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    set ports [all_outputs]
+    set paths [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
   }
   set registers {}
   set strays {}
@@ -268,7 +270,7 @@ foreach {group ports side} {input s_axis_* endpoint output m_axis_* startpoint} 
     }
   }
   if {[llength $strays]} {
-    fail "[llength $strays] paths of $ports have no measured register at their $side, such as [join [lrange $strays 0 2] {, }]"
+    fail "[llength $strays] paths of the $group ports have no measured register at their $side, such as [join [lrange $strays 0 2] {, }]"
   }
   dict set groups $group [dict keys $registers]
 }
