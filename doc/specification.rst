@@ -551,7 +551,15 @@ The stage stops with an error where such a driver has no faster twin of the same
 Run r08's sign-off found 8 input pins over the slow corner's 320 ps on two nets that the ECO stage's timing repair does not look at: a NOR2x1 driving 85 µm of wire to three loads (367 ps) and a BUFx6f driving 71 loads (325 ps).
 With their two drivers in SLVT the sign-off's timer read 258 and 307 ps on the same extraction, with setup and hold unchanged at SS (a trial outside the flow on that run's final database, ``runs/r08_make.rst``).
 
-The same swaps then mend the setup paths that the ECO stage's rerouting leaves short.
+Next come the port registers that the tree left late.
+The tree is balanced on the flow's clock wire model, and the extraction of the routed tree reads the latest leaves of the output framer about 10 ps later than that model: in run r10 the latest port register stood at +26.9 ps after the tree and at +36.1 ps in the sign-off (``u_out_framer.tap_word[14][8]``, a scan-chain end), against the 30 ps budget.
+The port registers are the ends of the paths from every input but the clock and ``scan_en`` (which the flow's SDC leaves free) and the starts of the paths to every output.
+The stage measures each one's clock arrival at the slow corner with the SDC's own procedure for the mean arrival, and the leaf buffer of every port register more than 18 ps after the mean becomes its SLVT twin, which brings that leaf's registers about 20 ps earlier.
+The tree's buffers are all RVT, so an early leaf has no slower twin, and the stage only reports the early side.
+A trial of this step on run r10's ECO database found 138 port registers at -29.3 to +36.1 ps from the mean, swapped 6 leaf buffers, and left -29.2 to +16.0 ps.
+On run r11's routed database it swapped the same 6 leaves, and the clock report at SS went from +35.6 ps, a miss, to a worst of -29.4 ps, passing at every corner (``runs/r11_make.rst``); neither trial is a make run.
+
+The same swaps then mend the setup paths that the ECO stage's rerouting and the port leaves leave short.
 The ECO stage repairs on the extraction of routes that it then destroys, and the new routes differ from the old by a few ps on a path: run r10's ECO stage repaired setup to +0.6 ps and read -6.6 ps on 2 endpoints after routing the whole block again (run r09's read +2.5 ps).
 Every setup path within 3 ps of failing gets the SLVT twin of each cell that drives it, from the launching register on, clock nets aside, for up to three rounds.
 On r10's ECO database that swapped 33 cells on the two paths, and setup went from -6.6 to +5.8 ps with hold unchanged at +5.9 ps (``runs/r10_make.rst``).
@@ -663,7 +671,7 @@ The project's own scripts cover what the sign-off command does not measure:
 * a short four-state run in Icarus, in which no control output (``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``) is unknown after reset;
 * a check that holds the placed design and the flow's settings to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains, routing layers), run in CI;
 * the Vt mix of the final netlist against the 35% limit of SLVT;
-* a clock-tree report of the insertion delay and skew at every corner, for all registers, each clock gate's registers, the SRAMs and the port registers (``make clock-report``).
+* a clock-tree report of the insertion delay and skew at every corner, for all registers, each clock gate's registers, the SRAMs and the port registers, which are the ends of the paths from every input but the clock and the starts of the paths to every output, scan-chain ends included (``make clock-report``).
 
 The sign-off's clock check judges the skew at the port registers against its bar; the report gives the figures behind it.
 
