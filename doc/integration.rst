@@ -199,6 +199,8 @@ FF      290.2 / 324.8 / 357.0 ps     -6.0 to +4.7 ps                  -7.2 to +9
 The port budgets count from the mean arrival at the flops, 583.0 ps at SS, 419.4 ps at TT and 324.8 ps at FF in run r10.
 The SoC must therefore clock the neighbours' port registers at that mean, which means driving this block's ``clk`` pin earlier than them by the block's insertion delay at every corner.
 The output registers reach 31.2 ps after the mean at SS, and the sign-off reads a scan-chain end of the output framer (``u_out_framer.tap_word[14][8]``) at 36.1 ps: both over the 30 ps that the specification budgets as skew, though within the sign-off's bar of 5% of the period (47.05 ps). At TT and FF the port registers are within 26.0 and 21.0 ps. The port paths are timed with the registers' actual arrivals and still meet their budgets with the margins in section Port budgets, so the neighbours' budgets stand; the miss is against the block's own skew allocation.
+The table's input and output groups are the stream registers of run r10's clock report; the report now also counts the scan-chain ends and the reset synchronizer, as the sign-off does (138 registers).
+The finish stage now swaps the leaf clock buffer of every port register more than 18 ps late for its SLVT twin. It has not yet run in make, and a trial on run r11's routed database brought the port registers within -29.4 to +15.8 ps at SS (``runs/r11_make.rst``).
 Every register clock pin is within 51.7 ps of slew at TT (the sign-off's limit is 60 ps), and the SRAMs' within 31.0 ps.
 
 Port budgets
@@ -295,7 +297,9 @@ of which the clock network                      9.0
 
 Of the leakage, 1.03 mW is the SRAMs' own (128.9 µW each in their Liberty, run r06).
 The sign-off adds the configuration's per-SRAM allowance (the difference to 3 mW, 0.004 mW) to each SRAM's own power from Liberty, which is already 3.0 mW at the workload; up to run r06 the allowance was 3 mW and the SRAMs counted twice (126.1 mW in r06's total).
-Leakage at SS and 100 C has not been read.
+Leakage at SS and 100 C was read on run r11's routed database, before its ECO and finish stages (``runs/r11_make.rst``): 1.82 mW, of which the standard cells leak 0.79 mW against 0.092 mW at TT, about 8.6 times as much.
+The other 1.03 mW is the SRAMs', whose Liberty has one corner, so their leakage at SS is not modelled and may be higher.
+The SoC's leakage budget at SS should hold the block at 1.82 mW or more.
 
 Supply
 ======
@@ -316,6 +320,6 @@ What was not checked
 - The abstract in an SoC tool. No SoC has placed or routed the LEF, and whether SoC cells may abut the outline has not been checked against the kit's rules.
 - The stand-alone SDCs in any tool but OpenROAD.
 - The scan description in an ATPG tool, and capture in any simulation.
-- Leakage at SS, and the drop of the SoC's grid.
+- Leakage at SS on the final database (it was read on run r11's routed database), the SRAMs' leakage at SS, which their Liberty does not model, and the drop of the SoC's grid.
 - The SRAM layout, which the platform does not have.
 - The sign-off's drc on the whole die. It ran the deck on 145 of the die's 722 windows in run r10, 0 violations there.

@@ -1,0 +1,121 @@
+=====================================================================
+r11 make from a fresh clone at 9569aa1, to detailed routing
+=====================================================================
+
+Run r11 is ``make eco`` on a fresh ``git clone`` of commit 9569aa1 with an empty ``build/``, started at 19:48 on 2026-12-22 on a fresh machine of this kind (48.3 GB, 15 cores), after the machine that held run r10's build had been replaced.
+It was meant to run on through the ECO stage, and then to take up commit f219c2e (the finish stage's port-leaf swaps, and the clock report's port groups) for the finish stage, the views, the sign-off and the project's checks.
+This machine ran every stage about twice as slowly as run r10's, so the make was stopped after the route stage, before the ECO stage, which could not have ended within the session; the route stage's content-keyed stamp is left in ``build/`` for the next make to take up.
+The machine has no swap; a 24 GB swap file was added by hand before the run (``dr_memory``), and a memory sampler logged the machine's used memory and swap every 10 s (``free -m``).
+
+Stages
+======
+
+Wall times from the stages' content-keyed stamps; peak memory from ORFS's own lines (the router's own peak for route).
+A rehearsal of CI ran beside global placement and placement (19:57 to 20:25), which lengthened those two.
+
+================  ============  ===========  ===========  =============================================================================
+Stage             Wall time     r10          Peak memory  Result
+================  ============  ===========  ===========  =============================================================================
+synth             4 min 46 s    2 min 33 s   2.6 GB       yosys 4 min 4 s
+floorplan         2 min 18 s    1 min 3 s    1.5 GB       372.06 x 186.03 um
+global_place      14 min 2 s    5 min 37 s   3.1 GB       beside CI
+place             9 min 46 s    3 min 21 s   1.9 GB       beside CI
+cts               37 min 56 s   14 min 23 s  4.1 GB       the same lines as r10: 40 clock buffers upsized, 13 setup and 2,650 hold buffers
+grt               50 min 46 s   25 min 46 s  5.9 GB       1,092,456 um, 1,053 setup endpoints, 79 buffers, 1,349 hold buffers, as r10
+route             ROUTE_WALL    51 min 1 s   47.6 GB      ROUTE_RESULT
+================  ============  ===========  ===========  =============================================================================
+
+Every stage through global routing printed r10's figures, and the router's passes counted r10's violations (33,829, 5,286 and 3,900 in the first three), so at the pinned thread counts this build repeats run r10's up to detailed routing.
+
+Detailed routing
+================
+
+The route stage (12 threads, jemalloc preloaded) counted r10's violations in every pass and reached 0 at the router's own pass count.
+
+======  ===========  ===========
+Pass    Violations   Wall time
+======  ===========  ===========
+0       33,829       32 min 32 s
+1       5,286        33 min 43 s
+2       3,900        16 min 7 s
+3       184          8 min 32 s
+4       11           2 min 0 s
+5       0            8 s
+======  ===========  ===========
+
+The router's peak was 47,638 MB, in the first pass.
+The machine's used memory reached 48,237 MB of its 48,330 MB, and 469 MB went to the swap file (``dr_memory``).
+The make was stopped 5 s into the ECO stage, which had not yet written anything; its stamp is absent, so the next make runs it from the start.
+
+Trial of the finish stage's port leaves on the routed database
+==============================================================
+
+Commit f219c2e gives the finish stage a step that swaps the leaf clock buffer of every port register more than 18 ps after the mean arrival at SS for its SLVT twin, and gives the clock report every port register that the sign-off counts (the ends of paths from every input but the clock, the starts of paths to every output).
+Neither had run in make, so both were tried outside it on this run's routed database (``5_3_fillcell.odb``, the route stage's result, before the ECO stage):
+
+- the ECO stage's own extraction script (``flow/eco_extract.tcl``) wrote a SPEF of that database, which then served every corner;
+- an OpenROAD session (ORFS's ``run`` target, outside the checkout) read the database and sourced f219c2e's ``flow/finish_vt.tcl`` with that SPEF in place of the ECO stage's;
+- the clock report of f219c2e ran on the database before and after the swaps with that SPEF.
+
+The finish step's lines, as printed:
+
+::
+
+    finish_vt: 138 port registers, -29.5 to +35.6 ps from the mean arrival at the slow corner
+    finish_vt: port register u_spatial_dft.g_half[1].g_slot[8].slot_data[8]$_DFF_P_ at +19.2 ps: leaf clkbuf_3_2_0_u_spatial_dft.g_half\[1\].g_slot\[8\].slot_clk BUFx12_ASAP7_75t_R -> BUFx12_ASAP7_75t_SL
+    finish_vt: port register u_out_framer.tap_word[14][8]$_DFF_P_ at +35.6 ps: leaf clkbuf_leaf_26_u_out_framer.buffer_clk BUFx8_ASAP7_75t_R -> BUFx8_ASAP7_75t_SL
+    finish_vt: port register u_out_framer.m_axis_tdata[48]$_SDFF_PN0_ at +24.6 ps: leaf clkbuf_leaf_312_clk_regs BUFx8_ASAP7_75t_R -> BUFx8_ASAP7_75t_SL
+    finish_vt: port register u_out_framer.m_axis_tdata[45]$_SDFF_PN0_ at +21.3 ps: leaf clkbuf_leaf_313_clk_regs BUFx8_ASAP7_75t_R -> BUFx8_ASAP7_75t_SL
+    finish_vt: port register u_out_framer.m_axis_tdata[34]$_SDFF_PN0_ at +30.3 ps: leaf clkbuf_leaf_316_clk_regs BUFx8_ASAP7_75t_R -> BUFx8_ASAP7_75t_SL
+    finish_vt: port register u_out_framer.m_axis_tdata[44]$_SDFF_PN0_ at +27.4 ps: leaf clkbuf_leaf_311_clk_regs BUFx8_ASAP7_75t_R -> BUFx8_ASAP7_75t_SL
+    finish_vt: 6 port leaves swapped to SLVT; port registers -29.4 to +15.8 ps from the mean arrival
+
+The clock report, worst port register from the mean arrival at each corner (76 input and 62 output registers):
+
+==========================  ========================  ========================
+Corner and group            Routed database           6 leaves swapped
+==========================  ========================  ========================
+SS, input registers         -28.8 ps                  -28.7 ps
+SS, output registers        +35.6 ps (4 over, fail)   -29.4 ps
+FF, input registers         -7.1 ps                   -9.8 ps
+FF, output registers        +20.5 ps                  +11.8 ps
+TT, input registers         -14.8 ps                  -14.7 ps
+TT, output registers        +25.5 ps                  -15.5 ps
+TT, clock-pin slew          51.5 ps                   51.5 ps
+Verdict                     ``CLOCK FAIL``            ``CLOCK PASS``
+==========================  ========================  ========================
+
+On the routed database the report, with its new groups, fails on ``u_out_framer.tap_word[14][8]`` at +35.6 ps, the register at which the sign-off read run r10's worst (36.1 ps), so the new groups are seen to fail on a real miss.
+After the swaps it passes at every corner.
+Its margin at SS is thin on the early side: the output framer's latest registers move to +15.8 ps, and what is left worst is a scan-chain end of the delay IDFT (``u_delay_idft.lane[0].stage[0].line_im[0][73]``, -29.4 ps) that the swap does not touch.
+The tree's buffers are all RVT, so the finish stage has no slower twin for an early leaf; the early side can be moved only in the clock-tree stage.
+
+The timing figures of this trial are not those of a finish stage: the routed database is the ECO stage's input, with setup at -17.91 ps and hold at -26.51 ps before its repair, and the finish stage's own checks stopped the trial on the slew of pins that the ECO stage repairs.
+On run r10's ECO database (``runs/r10_make.rst``), the same step swapped the same 6 leaves and its setup swaps took setup from -6.60 to +5.82 ps, with hold +2.96 ps on the flow's timer (a trial in the session before this run, whose sign-off extraction was lost with that machine).
+
+Leakage at SS
+=============
+
+An OpenROAD session with the SS and TT libraries read the routed database and reported its power with no activity, for the leakage alone:
+
+==============================  ============  ============
+Group                           SS (mW)       TT (mW)
+==============================  ============  ============
+Sequential                      0.188         0.026
+Combinational                   0.592         0.065
+Clock network                   0.014         0.002
+Eight SRAMs                     1.03          1.03
+Total                           1.82          1.12
+==============================  ============  ============
+
+The standard cells leak 0.79 mW at SS against 0.092 mW at TT (8.6 times).
+The SRAM's Liberty has a single corner, so the SRAMs' 1.03 mW is the same at both; their leakage at SS is not modelled.
+The routed database lacks the ECO stage's hold buffers and the finish stage's SLVT cells, which add some leakage; the TT total here (1.12 mW) is within 0.01 mW of the sign-off's figure for run r10's final database (1.13 mW).
+
+What r11 leaves
+===============
+
+- The ECO stage, the finish stage with f219c2e, the views, the sign-off and the project's checks; the route stage's stamp is in ``build/`` for the next make.
+- On this machine the stages through routing took 3 h 36 min (r10: 1 h 44 min), so ``make signoff`` from a clean checkout takes more than one session; the next one resumes from the route stage.
+- The early side of the port registers at SS (-29.4 ps in the trial, against 30 ps).
+- The router's memory: 469 MB of the hand-made swap file in use (``dr_memory``).

@@ -13,14 +13,15 @@ Run r07 as placed by `make` (the picture comes from `make flow-image`; runs r08 
 **Run r10 gives `SIGNOFF PASS` for level `srsc`, and the block does not yet meet its specification on one figure: the port-register clock skew at SS.**
 Run r10 is `make signoff` from a fresh clone with an empty `build/` (`runs/r10_make.rst`): synthesis to the ECO stage ran at commit cf6bb41, where the finish stage stopped on setup (-6.6 ps after the ECO stage's reroute), and the same make, fast-forwarded to commit abc8102 (the finish stage mends such paths by Vt swaps), took over from the ECO stage's content-keyed stamp and ran the finish stage, the views, `signoff run -j 12 --record` and the project's checks.
 Every figure below is from that run, final database at commit abc8102, unless a row names another run.
+Commit f219c2e adds a finish-stage step for the port-register skew and has not yet run in make: run r11, a fresh make at 9569aa1 on a machine about half as fast, repeated r10's build to detailed routing and was stopped before the ECO stage, and a trial of that step on its routed database passes the clock report at every corner (`runs/r11_make.rst`).
 
 Closed in run r10: setup and hold at every corner in both modes, routing to 0 violations at the router's own pass count, drc, lvs, the electrical limits, the clock-pin slew, static drop with a margin under 2%, the size, the outline goal, the bench, coverage, mutants, equivalence, the four-state run, the Vt mix, the floorplan and scan check, and the scan shift through all 8 chains; `runs/signoff.csv` is written from it.
 Open, each with its figure in `signoff/pending`:
 
 | Pending row | Figure |
 |---|---|
-| `clock_report` | the specification's 30 ps budget for the port registers' skew, missed at SS alone: the sign-off reads 36.1 ps (`u_out_framer.tap_word[14][8]`, a scan-chain end; its own bar is 47.05 ps), and the project's clock report +31.2 ps on the output-stream registers (3 of 54 over), so the clock check of `make signoff` fails; TT 26.0 ps and FF 21.0 ps pass. A trial on r10's layout with the output registers' 35 leaf clock buffers in SLVT passes the clock report at every corner but takes setup at SS to -9.9 ps (`runs/r10_make.rst`) |
-| `dr_memory` | the router peaks at 47.6 GB (r10 route stage) and 47.3 GB (ECO), the whole of this 48.3 GB machine: r10 used up to 5.5 GB of a swap file made by hand, so a machine of this kind without swap does not yet run `make signoff`; five attempts, none enough |
+| `clock_report` | the specification's 30 ps budget for the port registers' skew, missed at SS alone in run r10: the sign-off reads 36.1 ps (`u_out_framer.tap_word[14][8]`, a scan-chain end; its own bar is 47.05 ps), and the project's clock report +31.2 ps on the output-stream registers (3 of 54 over), so the clock check of `make signoff` fails; TT 26.0 ps and FF 21.0 ps pass. The finish stage of f219c2e swaps the leaves of the port registers over +18 ps for SLVT; on run r11's routed database, outside make, that took the clock report at SS from +35.6 ps to -29.4 ps, a pass at every corner with 0.6 ps to spare on the early side (`runs/r11_make.rst`). It closes only with a make run through sign-off |
+| `dr_memory` | the router peaks at 47.6 GB (r10 and r11 route stage) and 47.3 GB (r10 ECO), the whole of this 48.3 GB machine: r10 used up to 5.5 GB of a swap file made by hand and r11 0.5 GB, so a machine of this kind without swap does not yet run `make signoff`; five attempts, none enough |
 
 `signoff run signoff/srsc.toml --release -j 12` on run r10's results, from the release clone at commit 232fdd2 (which names the committed models under `[[rebuilt]]`), gave `SIGNOFF PASS srsc: 30 passed`, `rebuilt` and `record` among them. The sign-off does not count the project's own rows, so its release bars pass while the two rows above stay open.
 
@@ -43,7 +44,7 @@ Open, each with its figure in `signoff/pending`:
 | Scan | 8 balanced chains, every flop but the synchronizer's two | 8 chains of 1,909 or 1,910 flops, 15,274 of 15,276 flops; shift simulation passes on the final netlist (3,852 shift cycles) |
 | DRC, LVS, routing | clean | drc: 258 rules on 145 of the die's 722 windows, 0 violations; lvs: 0 shorts, 0 opens; routing: 0 violations, 0 of 183,050 nets open |
 | Electrical | the library's limits | 0 pins over at every corner; worst slew 319.5 ps against 320 ps at SS |
-| Power | (workload at the signed-off period) | 97.7 mW at TT on the workload, 1.13 mW of it leakage and 9.0 mW the clock network, each SRAM at 3 mW |
+| Power | (workload at the signed-off period) | 97.7 mW at TT on the workload, 1.13 mW of it leakage and 9.0 mW the clock network, each SRAM at 3 mW; leakage at SS 1.82 mW (run r11's routed database, SRAMs at their single-corner 1.03 mW) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable in this run) |
 
 The sign-off checks drc on a sample of windows (its note: 145 of 722); the rest of the die was not run through the deck.
@@ -73,12 +74,13 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model self-test, checks that the committed cases match the generator, runs the four-state Icarus simulation, runs `signoff run signoff/srsc.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macros, supplies), runs `signoff run --early` on the placed database and the floorplan and scan check, and ends with a line `N passed, N failed`.
 Independent checks run side by side, and each step prints its start, end and seconds.
-CI's own run of the landing at commit cf6bb41 passed in 681 s (11 min 21 s), within the 20-minute aim; its machine's load is not known here.
+CI's own run of the landing at commit 9569aa1 passed in 661 s (11 min 1 s), within the 20-minute aim; its machine's load is not known here.
+A rehearsal of `.ci/run` at commit f219c2e on a clean clone with an empty HOME gave `8 passed, 0 failed` in 28 min 30 s (1,710 s) on run r11's machine, about half as fast as r10's, beside that run's global placement and placement; the aim is not met there.
 A rehearsal of `.ci/run` at commit 232fdd2 on a clean clone with an empty HOME gave `8 passed, 0 failed` in 18 min 54 s (1,134 s) beside run r10's `signoff run` at 12 jobs: the flow step took 17 min 24 s of it, synthesis to global placement, while the bench, coverage and mutants (5 min 38 s) ran beside it.
 Earlier rehearsals on a machine about half as fast were over the aim: 28 min 29 s at 2afb117 beside the finish stage of a `make signoff` (28 min 39 s at 36afd11 beside an ECO routing run, 32 min 49 s at 36aac85, 39 min 21 s before the steps ran side by side). The flow step takes most of the time: synthesis, floorplan and global placement took 29 min 24 s in the 2afb117 rehearsal and 19 min 1 s in run r08 on an otherwise idle machine of that kind; the early sign-off after them takes 1.5 to 3.5 min.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/srsc.toml` and the project's own checks on the final database, and ends with each verdict.
-It runs outside CI. Run r10 on this machine (15 cores, 48 GB) adds up to about 4 h from a clean checkout: 53 min to global routing, 51 min of detailed routing, 69 min for the ECO stage, which repairs and then routes the whole block again, 12 min for the finish, 9 min for the views, 37 min for `signoff run` at 12 jobs and 7 min for the project's checks. Run r08's stages on a machine about half as fast added up to about 7 h 50 min, more than one session; a run resumes from the content-keyed stages in `build/`. The route and ECO stages need about 48 GB and, on a 48 GB machine, a swap file (`dr_memory`).
+It runs outside CI. Run r10 on this machine (15 cores, 48 GB) adds up to about 4 h from a clean checkout: 53 min to global routing, 51 min of detailed routing, 69 min for the ECO stage, which repairs and then routes the whole block again, 12 min for the finish, 9 min for the views, 37 min for `signoff run` at 12 jobs and 7 min for the project's checks. Run r11's stages through routing took 3 h 36 min on a machine about half as fast (r10: 1 h 44 min), and run r08's stages on such a machine added up to about 7 h 50 min, more than one session; a run resumes from the content-keyed stages in `build/`. The route and ECO stages need about 48 GB and, on a 48 GB machine, a swap file (`dr_memory`).
 
 Other targets:
 
