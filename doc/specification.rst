@@ -491,6 +491,7 @@ The tree builder does three things that we correct after it, in the flow's post-
 * It would put the eight SRAMs on a macro tree of their own, clocked well before their registers. Their clock pins are therefore taken off the net before the tree is built. Afterwards each SRAM gets a clock buffer of its own, fed from the net above the leaf buffer of its nearest ungated flop. A macro's clock pin is 25 fF, about forty flops, so hanging it on a flop's leaf buffer instead slowed that leaf by about 90 ps.
 * The registers in and around the macro row sit at the ends of the longest branches, about 70 ps later than the mean. An SRAM whose buffer is fed there and comes out more than 25 ps later than the mean moves its buffer one level up the tree, next to the tree buffer that it now shares a net with. A BUFx8 repeater stays next to the macro where the buffer was, because the moved buffer alone drove the wire into the macro's 25 fF clock pin with 343 ps of slew at TT on run r05, and a BUFx4 there still left 72 ps on run r06.
 * It balances a gated branch against the ungated registers only coarsely. On run r06 the delay IDFT's gated registers came 24 ps ahead of the ungated ones at SS, which broke the scan link from ``u_delay_idft.tap_beam[3]`` to ``u_topk.held_tag`` by 24.8 ps of hold. Every gate whose registers are more than 10 ps early gets a delay buffer at its clock input, one per round.
+  The model still misses the delay IDFT's branch by about 25 ps: on run r11's routed layout its registers came 24.5 ps ahead of the free ones at SS on extraction, where the tree's estimate had them balanced, and its scan-chain ends stood 29 ps before the mean. The ECO stage therefore measures the gates again on extraction and pads the early ones (section ECO stage).
 The sign-off holds clock pins to 60 ps at TT on this kit, and SS reads 1.1 to 1.2 times TT. After the corrections, every clock buffer whose worst sink is over 60 ps at SS takes the next size up, for up to three rounds. On the tree builder's own clusters, 24 of the 15,276 registers were over 55 ps at SS (at most 106 ps) on run r04's placement, and the smaller clusters brought the worst to 80 ps (trials of ``flow/cts_trial.tcl``). Copying slow nets' buffers, one copy for each group of sinks, moved the long wire to the net above and cost setup and hold, so it is not used. On the routed layout of run r06, with the sign-off's extraction, one register clock pin of 15,276 was over the limit at TT, at 84.6 ps.
 
 The port registers come last, since the upsizing moves their leaves too.
@@ -531,6 +532,8 @@ It reads the filled database of the route stage and writes ``5_route.odb``, so a
 * The extraction runs in an openroad process of its own (``flow/eco_extract.tcl``) that writes only a SPEF, on the platform's via resistances, and the stage reads that SPEF at both corners before the constraints, whose port budgets count from the register nearest the mean clock arrival.
   The extractor rewrites every routed wire of the database it reads into its own order, dropping the router's patches and leaving segments of zero length, and the router reads such wires as broken: in run r08 the stage extracted in its own session, and its routing counted 3,864,813 violations and 10,517 broken nets in its first pass, where the same database routed again without extraction counted 431.
   The stage therefore never extracts a database that it routes or writes; its report's extraction after the ECO reads the written database in a process of its own as well.
+* Each clock gate's branch is then measured on the extraction at SS, and a gate whose registers arrive on average more than 12 ps before the free registers gets a BUFx4 at its clock input, beside the gate, as the tree stage pads its gates. The constraints are read again afterwards, since the pad moves the mean arrival that the port budgets count from.
+  On run r11's routed database the delay IDFT's branch stood at 563.2 ps against 587.7 ps for the free registers, which the clock wire model had balanced, and its pad brought it to 582.6 ps on the stage's own estimate (a trial of the stage through legalization, ``runs/r11_make.rst``).
 * Setup is repaired first, then hold with a margin of 10 ps, both with the flow's settings.
 * Every cell that is neither new nor resized is locked during legalization, so only the ECO's own cells move, and every cell keeps the one site of padding on each side that every other detailed placement of the flow gives it.
 * Every signal net then loses its wires and keeps its global route, and the router routes the whole block again at its own pass count, as in the route stage, with one round of antenna repair. The stage fails, and writes no database, if the router ends with any violation.

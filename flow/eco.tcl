@@ -47,6 +47,91 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Clock gates on extraction
+# The tree balances each gate's branch on the flow's clock wire model, which
+# reads the delay IDFT's branch about 24 ps later than the extraction does
+# (run r11 at SS: 563.2 ps against 587.7 ps for the free registers, where the
+# model had it balanced), so the branch's scan-chain ends stand 29 ps before
+# the mean. A gate whose registers arrive on average more than eco_gate_early
+# before the free registers gets a BUFx4 at its clock input, as the tree stage
+# pads its gates, which adds about 20 ps at SS. The pad is new, so it is
+# legalized and routed with the repair's cells.
+set eco_gate_early 12.0
+proc eco_gate_means {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set groups {}
+  dict for {pin corners} $pins {
+    if {![dict exists $corners slow]} {
+      error "ECO: [get_full_name $pin] has no clock arrival at the slow corner"
+    }
+    set group free
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set group [$inst getName]
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        error "ECO: the clock of [get_full_name $pin] passes [$inst getName], which has no input A"
+      }
+      set net [$input getNet]
+    }
+    dict lappend groups $group [dict get $corners slow]
+  }
+  if {![dict exists $groups free]} {
+    error "ECO: no free register found on the clock"
+  }
+  return [dict map {group values} $groups {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}
+  }]
+}
+proc eco_report_gates {label means} {
+  set free [dict get $means free]
+  dict for {group mean} $means {
+    if {$group ne "free" && abs($mean - $free) > 5.0} {
+      puts [format "ECO: clock gates %s: %s %.1f ps, free registers %.1f ps" $label $group $mean $free]
+    }
+  }
+}
+set gate_means [eco_gate_means]
+eco_report_gates before $gate_means
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set pads 0
+dict for {group mean} $gate_means {
+  if {$group eq "free" || $mean >= [dict get $gate_means free] - $eco_gate_early} {
+    continue
+  }
+  set gate [$block findInst $group]
+  set clock_pin [$gate findITerm CLK]
+  set feed [$clock_pin getNet]
+  set pad [odb::dbInst_create $block $pad_master eco_clkpad_$pads]
+  set pad_net [odb::dbNet_create $block eco_clkpad_${pads}_net]
+  $pad_net setSigType CLOCK
+  $clock_pin disconnect
+  [$pad findITerm A] connect $feed
+  [$pad findITerm Y] connect $pad_net
+  $clock_pin connect $pad_net
+  $pad setLocation {*}[$gate getLocation]
+  $pad setPlacementStatus PLACED
+  puts [format "ECO: clock gate %s at %.1f ps gets the delay buffer eco_clkpad_%d" $group $mean $pads]
+  incr pads
+}
+puts "ECO: $pads delay buffers at clock gates"
+
+# The port budgets count from the register nearest the mean arrival, which
+# the pads move, so the constraints are read again
+if {$pads > 0} {
+  read_sdc $::env(SRSC_FLOW_SDC)
+  eco_report_gates after [eco_gate_means]
+}
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 
