@@ -93,6 +93,27 @@ The tree's buffers are all RVT, so the finish stage has no slower twin for an ea
 The timing figures of this trial are not those of a finish stage: the routed database is the ECO stage's input, with setup at -17.91 ps and hold at -26.51 ps before its repair, and the finish stage's own checks stopped the trial on the slew of pins that the ECO stage repairs.
 On run r10's ECO database (``runs/r10_make.rst``), the same step swapped the same 6 leaves and its setup swaps took setup from -6.60 to +5.82 ps, with hold +2.96 ps on the flow's timer (a trial in the session before this run, whose sign-off extraction was lost with that machine).
 
+The early side: the delay IDFT's gated branch
+==============================================
+
+Both registers at the early end are scan-chain ends of the delay IDFT (``u_delay_idft.lane[0].stage[0].line_im[0][73]`` and ``[1][73]``), on leaves below ``u_delay_idft.u_clock_gate.u_icg``.
+The clock report gives that gate's 5,577 registers a mean of 563.2 ps at SS, against 587.7 ps for the 5,674 free registers and 583.6 ps for all flops, where the tree's own estimate had the branch at 587.3 ps, in balance.
+That is the 24 ps that run r06's sign-off found behind the same gate; the fitted clock wire model misses this branch, and the tree stage's gate pads act on the model, so none was placed there.
+
+Commit fd6e7a5's ECO stage measures the gates on its own extraction before its repair and pads every gate more than 12 ps early with a BUFx4 at its clock input.
+A trial of that stage through legalization on this run's routed database (the stage's script cut before the rerouting, outside make) printed:
+
+::
+
+    ECO: clock gates before: u_delay_idft.u_clock_gate.u_icg 563.2 ps, free registers 587.7 ps
+    ECO: clock gate u_delay_idft.u_clock_gate.u_icg at 563.2 ps gets the delay buffer eco_clkpad_0
+    ECO: 1 delay buffers at clock gates
+    ECO: clock gates after: u_delay_idft.u_clock_gate.u_icg 582.6 ps, free registers 587.7 ps
+
+The repair that follows found 6 setup endpoints and repaired them to +0.64 ps, as in run r10's ECO stage, and 456 hold endpoints, which took 446 hold buffers (r10: 515 endpoints, 297 buffers) to +10.0 ps; the legalization passed.
+The figure after the pad is the stage's estimate, since the pad's nets have no extraction until the block is routed again.
+Moving 5,577 registers 19.4 ps later raises the mean by about 7 ps, which would put the early scan-chain ends near -17 ps and the output framer's latest registers near +28 ps before the finish stage's leaf swaps; the make run will tell.
+
 Leakage at SS
 =============
 
@@ -115,7 +136,7 @@ The routed database lacks the ECO stage's hold buffers and the finish stage's SL
 What r11 leaves
 ===============
 
-- The ECO stage, the finish stage with f219c2e, the views, the sign-off and the project's checks; the route stage's stamp is in ``build/`` for the next make.
+- The ECO stage with fd6e7a5's gate pad, the finish stage with f219c2e's port leaves, the views, the sign-off and the project's checks; the route stage's stamp is in ``build/`` for the next make.
 - On this machine the stages through routing took 3 h 36 min (r10: 1 h 44 min), so ``make signoff`` from a clean checkout takes more than one session; the next one resumes from the route stage.
-- The early side of the port registers at SS (-29.4 ps in the trial, against 30 ps).
+- The early side of the port registers at SS (-29.4 ps in the trial, against 30 ps), which the ECO stage's gate pad addresses and which awaits the make run.
 - The router's memory: 469 MB of the hand-made swap file in use (``dr_memory``).

@@ -13,14 +13,14 @@ Run r07 as placed by `make` (the picture comes from `make flow-image`; runs r08 
 **Run r10 gives `SIGNOFF PASS` for level `srsc`, and the block does not yet meet its specification on one figure: the port-register clock skew at SS.**
 Run r10 is `make signoff` from a fresh clone with an empty `build/` (`runs/r10_make.rst`): synthesis to the ECO stage ran at commit cf6bb41, where the finish stage stopped on setup (-6.6 ps after the ECO stage's reroute), and the same make, fast-forwarded to commit abc8102 (the finish stage mends such paths by Vt swaps), took over from the ECO stage's content-keyed stamp and ran the finish stage, the views, `signoff run -j 12 --record` and the project's checks.
 Every figure below is from that run, final database at commit abc8102, unless a row names another run.
-Commit f219c2e adds a finish-stage step for the port-register skew and has not yet run in make: run r11, a fresh make at 9569aa1 on a machine about half as fast, repeated r10's build to detailed routing and was stopped before the ECO stage, and a trial of that step on its routed database passes the clock report at every corner (`runs/r11_make.rst`).
+Commit f219c2e adds a finish-stage step for the port-register skew and has not yet run in make: run r11, a fresh make at 9569aa1 on a machine about half as fast, repeated r10's build to detailed routing and was stopped before the ECO stage, and a trial of that step on its routed database passes the clock report at every corner (`runs/r11_make.rst`). Commit fd6e7a5 adds a step to the ECO stage that pads a clock gate whose branch the extraction reads early (the delay IDFT's, 24.5 ps at SS, behind the earliest port registers), tried on the same database through legalization and not yet run in make.
 
 Closed in run r10: setup and hold at every corner in both modes, routing to 0 violations at the router's own pass count, drc, lvs, the electrical limits, the clock-pin slew, static drop with a margin under 2%, the size, the outline goal, the bench, coverage, mutants, equivalence, the four-state run, the Vt mix, the floorplan and scan check, and the scan shift through all 8 chains; `runs/signoff.csv` is written from it.
 Open, each with its figure in `signoff/pending`:
 
 | Pending row | Figure |
 |---|---|
-| `clock_report` | the specification's 30 ps budget for the port registers' skew, missed at SS alone in run r10: the sign-off reads 36.1 ps (`u_out_framer.tap_word[14][8]`, a scan-chain end; its own bar is 47.05 ps), and the project's clock report +31.2 ps on the output-stream registers (3 of 54 over), so the clock check of `make signoff` fails; TT 26.0 ps and FF 21.0 ps pass. The finish stage of f219c2e swaps the leaves of the port registers over +18 ps for SLVT; on run r11's routed database, outside make, that took the clock report at SS from +35.6 ps to -29.4 ps, a pass at every corner with 0.6 ps to spare on the early side (`runs/r11_make.rst`). It closes only with a make run through sign-off |
+| `clock_report` | the specification's 30 ps budget for the port registers' skew, missed at SS alone in run r10: the sign-off reads 36.1 ps (`u_out_framer.tap_word[14][8]`, a scan-chain end; its own bar is 47.05 ps), and the project's clock report +31.2 ps on the output-stream registers (3 of 54 over), so the clock check of `make signoff` fails; TT 26.0 ps and FF 21.0 ps pass. The finish stage of f219c2e swaps the leaves of the port registers over +18 ps for SLVT; on run r11's routed database, outside make, that took the clock report at SS from +35.6 ps to -29.4 ps, a pass at every corner with 0.6 ps to spare on the early side, which the ECO stage's gate pad of fd6e7a5 addresses (`runs/r11_make.rst`). It closes only with a make run through sign-off |
 | `dr_memory` | the router peaks at 47.6 GB (r10 and r11 route stage) and 47.3 GB (r10 ECO), the whole of this 48.3 GB machine: r10 used up to 5.5 GB of a swap file made by hand and r11 0.5 GB, so a machine of this kind without swap does not yet run `make signoff`; five attempts, none enough |
 
 `signoff run signoff/srsc.toml --release -j 12` on run r10's results, from the release clone at commit 232fdd2 (which names the committed models under `[[rebuilt]]`), gave `SIGNOFF PASS srsc: 30 passed`, `rebuilt` and `record` among them. The sign-off does not count the project's own rows, so its release bars pass while the two rows above stay open.
