@@ -534,7 +534,8 @@ It reads the filled database of the route stage and writes ``5_route.odb``, so a
   The stage therefore never extracts a database that it routes or writes; its report's extraction after the ECO reads the written database in a process of its own as well.
 * Each clock gate's branch is then measured on the extraction at SS, and a gate whose registers arrive on average more than 12 ps before the free registers gets a BUFx4 at its clock input, beside the gate, as the tree stage pads its gates. The constraints are read again afterwards, since the pad moves the mean arrival that the port budgets count from.
   On run r11's routed database the delay IDFT's branch stood at 563.2 ps against 587.7 ps for the free registers, which the clock wire model had balanced, and its pad brought it to 582.6 ps on the stage's own estimate (a trial of the stage through legalization, ``runs/r11_make.rst``).
-* Setup is repaired first, then hold with a margin of 10 ps, both with the flow's settings.
+* Slew, capacitance and fanout are repaired next on the same extraction. Two nets come out over the slow corner's 320 ps once extracted, the scan-enable buffer ``place46408`` with 71 loads (348 ps on run r11's routed database) and a NOR2x1 driving 85 µm to three loads (375 ps), which the finish stage's Vt swaps had brought only to 319.5 ps in run r10; a trial on r11's routed database put 3 buffers on those two nets and resized nothing.
+* Setup is repaired then, and hold after it with a margin of 10 ps, both with the flow's settings.
 * Every cell that is neither new nor resized is locked during legalization, so only the ECO's own cells move, and every cell keeps the one site of padding on each side that every other detailed placement of the flow gives it.
 * Every signal net then loses its wires and keeps its global route, and the router routes the whole block again at its own pass count, as in the route stage, with one round of antenna repair. The stage fails, and writes no database, if the router ends with any violation.
 * Fill goes back in after routing.

@@ -132,6 +132,13 @@ if {$pads > 0} {
   eco_report_gates after [eco_gate_means]
 }
 
+# Slew on extraction. Two nets come out over the slow corner's 320 ps once
+# extracted (run r11's routed database: the scan-enable buffer place46408
+# with 71 loads at 348 ps, and a NOR2x1 driving 85 um to three loads at
+# 375 ps), which the finish stage's Vt swaps had brought to 319.5 ps at best
+# in run r10, so they are buffered here.
+repair_design_helper
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 
