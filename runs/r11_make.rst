@@ -112,7 +112,13 @@ A trial of that stage through legalization on this run's routed database (the st
 
 The repair that follows found 6 setup endpoints and repaired them to +0.64 ps, as in run r10's ECO stage, and 456 hold endpoints, which took 446 hold buffers (r10: 515 endpoints, 297 buffers) to +10.0 ps; the legalization passed.
 The figure after the pad is the stage's estimate, since the pad's nets have no extraction until the block is routed again.
-Moving 5,577 registers 19.4 ps later raises the mean by about 7 ps, which would put the early scan-chain ends near -17 ps and the output framer's latest registers near +28 ps before the finish stage's leaf swaps; the make run will tell.
+Moving 5,577 registers 19.4 ps later raises the mean by about 7 ps.
+The finish stage's step, run in the same way on the database that this trial wrote (its extraction stale on the nets that the pad and the repair changed), read the port registers at -17.0 to +28.4 ps, swapped 3 leaves, and left -16.9 to +17.7 ps; its setup swaps then took setup from +0.64 to +3.64 ps, and hold went from +10.00 to +3.41 ps.
+These are estimates ahead of the rerouting, which the make run replaces.
+
+A second trial added commit 7ee01a1's slew repair after the pad.
+It found 2 nets over the limit on the extraction, the scan-enable buffer ``place46408`` (71 loads, 348 ps at its loads, and 51 pins over the limit below it, 42 of them scan flops' SE pins) and the NOR2x1 ``_298993_`` (375 ps), inserted 3 buffers on them and resized nothing, after which setup and hold repair gave the same figures as above.
+Run r10's finish stage had mended the same two nets by Vt swaps alone, and left the first at 319.5 ps against 320 ps.
 
 Leakage at SS
 =============
@@ -136,7 +142,7 @@ The routed database lacks the ECO stage's hold buffers and the finish stage's SL
 What r11 leaves
 ===============
 
-- The ECO stage with fd6e7a5's gate pad, the finish stage with f219c2e's port leaves, the views, the sign-off and the project's checks; the route stage's stamp is in ``build/`` for the next make.
+- The ECO stage with fd6e7a5's gate pad and 7ee01a1's slew repair, the finish stage with f219c2e's port leaves, the views, the sign-off and the project's checks; the route stage's stamp is in ``build/`` for the next make.
 - On this machine the stages through routing took 3 h 36 min (r10: 1 h 44 min), so ``make signoff`` from a clean checkout takes more than one session; the next one resumes from the route stage.
 - The early side of the port registers at SS (-29.4 ps in the trial, against 30 ps), which the ECO stage's gate pad addresses and which awaits the make run.
 - The router's memory: 469 MB of the hand-made swap file in use (``dr_memory``).
