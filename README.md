@@ -13,7 +13,7 @@ Run r07 as placed by `make` (the picture comes from `make flow-image`; runs r08 
 **Run r10 gives `SIGNOFF PASS` for level `srsc`, and the block does not yet meet its specification on one figure: the port-register clock skew at SS.**
 Run r10 is `make signoff` from a fresh clone with an empty `build/` (`runs/r10_make.rst`): synthesis to the ECO stage ran at commit cf6bb41, where the finish stage stopped on setup (-6.6 ps after the ECO stage's reroute), and the same make, fast-forwarded to commit abc8102 (the finish stage mends such paths by Vt swaps), took over from the ECO stage's content-keyed stamp and ran the finish stage, the views, `signoff run -j 12 --record` and the project's checks.
 Every figure below is from that run, final database at commit abc8102, unless a row names another run.
-Commit f219c2e adds a finish-stage step for the port-register skew and has not yet run in make: run r11, a fresh make at 9569aa1 on a machine about half as fast, repeated r10's build to detailed routing and was stopped before the ECO stage, and a trial of that step on its routed database passes the clock report at every corner (`runs/r11_make.rst`). Commit fd6e7a5 adds a step to the ECO stage that pads a clock gate whose branch the extraction reads early (the delay IDFT's, 24.5 ps at SS, behind the earliest port registers), tried on the same database through legalization and not yet run in make.
+Commit f219c2e adds a finish-stage step for the port-register skew and has not yet run in make: run r11, a fresh make at 9569aa1 on a machine about half as fast, repeated r10's build to detailed routing and was stopped before the ECO stage, and a trial of that step on its routed database passes the clock report at every corner (`runs/r11_make.rst`). Commit fd6e7a5 adds a step to the ECO stage that pads a clock gate whose branch the extraction reads early (the delay IDFT's, 24.5 ps at SS, behind the earliest port registers), and commit 7ee01a1 has it buffer the two nets whose slew the finish stage had only just mended by Vt swaps (319.5 ps of 320 in run r10); both were tried on the same database through legalization and have not yet run in make.
 
 Closed in run r10: setup and hold at every corner in both modes, routing to 0 violations at the router's own pass count, drc, lvs, the electrical limits, the clock-pin slew, static drop with a margin under 2%, the size, the outline goal, the bench, coverage, mutants, equivalence, the four-state run, the Vt mix, the floorplan and scan check, and the scan shift through all 8 chains; `runs/signoff.csv` is written from it.
 Open, each with its figure in `signoff/pending`:
