@@ -76,6 +76,7 @@ It runs the model self-test, checks that the committed cases match the generator
 Independent checks run side by side, and each step prints its start, end and seconds.
 CI's own run of the landing at commit 9569aa1 passed in 661 s (11 min 1 s), within the 20-minute aim; its machine's load is not known here.
 Rehearsals of `.ci/run` on clean clones with an empty HOME on run r11's machine, about half as fast as r10's, gave `8 passed, 0 failed` in 28 min 30 s (1,710 s) at commit f219c2e beside that run's global placement and placement, and in 22 min 28 s (1,348 s) at commit 0041db7 beside a trial of the ECO stage; the aim is not met on that machine under load.
+At commit b0bdb36, with nothing else running there, it gave `8 passed, 0 failed` in 27 min 0 s (1,620 s), of which the flow step (synthesis, floorplan and global placement of the full block) took 23 min 18 s alone, so on a machine of that speed synthesis and global placement by themselves exceed the 20-minute aim.
 A rehearsal of `.ci/run` at commit 232fdd2 on a clean clone with an empty HOME gave `8 passed, 0 failed` in 18 min 54 s (1,134 s) beside run r10's `signoff run` at 12 jobs: the flow step took 17 min 24 s of it, synthesis to global placement, while the bench, coverage and mutants (5 min 38 s) ran beside it.
 Earlier rehearsals on a machine about half as fast were over the aim: 28 min 29 s at 2afb117 beside the finish stage of a `make signoff` (28 min 39 s at 36afd11 beside an ECO routing run, 32 min 49 s at 36aac85, 39 min 21 s before the steps ran side by side). The flow step takes most of the time: synthesis, floorplan and global placement took 29 min 24 s in the 2afb117 rehearsal and 19 min 1 s in run r08 on an otherwise idle machine of that kind; the early sign-off after them takes 1.5 to 3.5 min.
 
