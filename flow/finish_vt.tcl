@@ -112,6 +112,161 @@ foreach round {1 2} {
   }
 }
 
+# Clock-gate pads trimmed on the extraction
+# The ECO stage pads a clock gate whose branch its extraction reads early with
+# an RVT BUFx4 (flow/eco.tcl), and can only estimate the pad's delay before it
+# is routed. Run r11's ECO stage estimated +19.4 ps at SS for the delay IDFT's
+# gate, and its extraction after the rerouting read +40.3 ps (563.2 to
+# 603.5 ps, against 587.4 ps for the free registers); at FF that branch stood
+# 28 ps after the free registers, and 30 hold paths into it failed, by up to
+# 9.85 ps (runs/r11_make.rst). Each pad here takes the Vt flavour of its own
+# outline (RVT, LVT or SLVT) whose branch comes nearest the free registers'
+# mean arrival at SS. Where hold at the fast corner still fails into a padded
+# branch, the gate itself takes its SLVT twin, which moves the branch earlier
+# at both corners, and keeps it only if the branch then stays within
+# vt_gate_early of the free registers at SS (the ECO stage's own bar).
+set vt_gate_early 12.0
+proc vt_clock_group {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      error "finish_vt: the clock of [[$iterm getInst] getName] passes [$inst getName], which has no input A"
+    }
+    set net [$input getNet]
+  }
+  return free
+}
+proc vt_gate_means {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set sums {}
+  dict for {pin corners} $pins {
+    foreach corner {slow fast} {
+      if {![dict exists $corners $corner]} {
+        error "finish_vt: [get_full_name $pin] has no clock arrival at the $corner corner"
+      }
+    }
+    set group [vt_clock_group [sta::sta_to_db_pin $pin]]
+    if {[dict exists $sums $group]} {
+      lassign [dict get $sums $group] count slow fast
+    } else {
+      lassign {0 0.0 0.0} count slow fast
+    }
+    dict set sums $group [list [incr count] [expr {$slow + [dict get $corners slow]}] [expr {$fast + [dict get $corners fast]}]]
+  }
+  if {![dict exists $sums free]} {
+    error "finish_vt: no free register found on the clock"
+  }
+  return [dict map {group sum} $sums {
+    lassign $sum count slow fast
+    list [expr {$slow / $count * 1e12}] [expr {$fast / $count * 1e12}]
+  }]
+}
+proc vt_same_outline {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth] ||
+      [$master getHeight] != [[$inst getMaster] getHeight]} {
+    error "finish_vt: no $master_name of the same outline for [$inst getName]"
+  }
+  return $master
+}
+proc vt_gate_line {label gate means} {
+  lassign [dict get $means free] free_slow free_fast
+  lassign [dict get $means $gate] gate_slow gate_fast
+  puts [format "finish_vt: %s: gate %s %.1f ps at SS, %.1f ps at FF; free registers %.1f ps, %.1f ps" \
+    $label $gate $gate_slow $gate_fast $free_slow $free_fast]
+  return [expr {$gate_slow - $free_slow}]
+}
+set padded_gates {}
+foreach pad [$block getInsts] {
+  if {![string match eco_clkpad_* [$pad getName]]} {
+    continue
+  }
+  set gate ""
+  foreach iterm [[[$pad findITerm Y] getNet] getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [[$iterm getInst] getName]
+    }
+  }
+  if {$gate eq ""} {
+    error "finish_vt: [$pad getName] drives no clock gate"
+  }
+  set original [[$pad getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $original -> base flavour]} {
+    error "finish_vt: [$pad getName] ($original) has no Vt flavour in its name"
+  }
+  set best ""
+  foreach flavour {R L SL} {
+    set name ${base}_ASAP7_75t_$flavour
+    if {![$pad swapMaster [vt_same_outline $pad $name]]} {
+      error "finish_vt: [$pad getName] can't take $name"
+    }
+    set gap [vt_gate_line "clock pad [$pad getName] as $name" $gate [vt_gate_means]]
+    if {$best eq "" || abs($gap) < abs($best_gap)} {
+      set best $name
+      set best_gap $gap
+    }
+  }
+  if {![$pad swapMaster [vt_same_outline $pad $best]]} {
+    error "finish_vt: [$pad getName] can't take $best"
+  }
+  puts [format "finish_vt: clock pad %s: %s -> %s, gate %s %+.1f ps from the free registers at SS" \
+    [$pad getName] $original $best $gate $best_gap]
+  if {$best ne $original} {
+    lappend swapped [$pad getName]
+  }
+  lappend padded_gates $gate
+}
+if {$padded_gates ne {}} {
+  set late_gates {}
+  set ends [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  foreach path_end $ends {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set clock_pin [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    set group [vt_clock_group $clock_pin]
+    if {[lsearch -exact $padded_gates $group] >= 0 && [lsearch -exact $late_gates $group] < 0} {
+      lappend late_gates $group
+    }
+  }
+  puts [format "finish_vt: %d hold misses at the fast corner, %.2f ps at worst; %d padded gates capture them" \
+    [llength $ends] [expr {[sta::worst_slack_cmd min] * 1e12}] [llength $late_gates]]
+  foreach gate $late_gates {
+    set inst [$block findInst $gate]
+    set original [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $original {_ASAP7_75t_SL} twin_name]} {
+      puts "finish_vt: clock gate $gate ($original) has no faster twin"
+      continue
+    }
+    if {![$inst swapMaster [vt_same_outline $inst $twin_name]]} {
+      error "finish_vt: $gate can't take $twin_name"
+    }
+    set gap [vt_gate_line "clock gate $gate as $twin_name" $gate [vt_gate_means]]
+    if {abs($gap) > $vt_gate_early} {
+      puts [format "finish_vt: clock gate %s stays %s: its branch would stand %+.1f ps from the free registers" $gate $original $gap]
+      if {![$inst swapMaster [vt_same_outline $inst $original]]} {
+        error "finish_vt: $gate can't take $original again"
+      }
+      continue
+    }
+    puts [format "finish_vt: clock gate %s %s -> %s, hold %.2f ps at worst" $gate $original $twin_name [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    lappend swapped $gate
+  }
+}
+
 # Late port registers
 # The tree balances the port registers on the flow's clock wire model, and the
 # extraction of the routed tree reads the output framer's latest leaves about
