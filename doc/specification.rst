@@ -533,7 +533,8 @@ It reads the filled database of the route stage and writes ``5_route.odb``, so a
   The extractor rewrites every routed wire of the database it reads into its own order, dropping the router's patches and leaving segments of zero length, and the router reads such wires as broken: in run r08 the stage extracted in its own session, and its routing counted 3,864,813 violations and 10,517 broken nets in its first pass, where the same database routed again without extraction counted 431.
   The stage therefore never extracts a database that it routes or writes; its report's extraction after the ECO reads the written database in a process of its own as well.
 * Each clock gate's branch is then measured on the extraction at SS, and a gate whose registers arrive on average more than 12 ps before the free registers gets a BUFx4 at its clock input, beside the gate, as the tree stage pads its gates. The constraints are read again afterwards, since the pad moves the mean arrival that the port budgets count from.
-  On run r11's routed database the delay IDFT's branch stood at 563.2 ps against 587.7 ps for the free registers, which the clock wire model had balanced, and its pad brought it to 582.6 ps on the stage's own estimate (a trial of the stage through legalization, ``runs/r11_make.rst``).
+  On run r11's routed database the delay IDFT's branch stood at 563.2 ps against 587.7 ps for the free registers, which the clock wire model had balanced, and its pad brought it to 582.6 ps on the stage's own estimate.
+  The estimate is short: after the stage's rerouting the extraction read that branch at 603.5 ps at SS (the pad adds 40.3 ps, not 19.4 ps) and 28 ps after the free registers at FF, and 30 hold paths into it failed by up to 9.85 ps, since hold had been repaired against the estimate (run r11, ``runs/r11_make.rst``). The finish stage trims the pad on the extraction (below).
 * Slew, capacitance and fanout are repaired next on the same extraction. Two nets come out over the slow corner's 320 ps once extracted, the scan-enable buffer ``place46408`` with 71 loads (348 ps on run r11's routed database) and a NOR2x1 driving 85 µm to three loads (375 ps), which the finish stage's Vt swaps had brought only to 319.5 ps in run r10; a trial on r11's routed database put 3 buffers on those two nets and resized nothing.
 * Setup is repaired then, and hold after it with a margin of 10 ps, both with the flow's settings.
 * Every cell that is neither new nor resized is locked during legalization, so only the ECO's own cells move, and every cell keeps the one site of padding on each side that every other detailed placement of the flow gives it.
@@ -555,18 +556,25 @@ The stage stops with an error where such a driver has no faster twin of the same
 Run r08's sign-off found 8 input pins over the slow corner's 320 ps on two nets that the ECO stage's timing repair does not look at: a NOR2x1 driving 85 µm of wire to three loads (367 ps) and a BUFx6f driving 71 loads (325 ps).
 With their two drivers in SLVT the sign-off's timer read 258 and 307 ps on the same extraction, with setup and hold unchanged at SS (a trial outside the flow on that run's final database, ``runs/r08_make.rst``).
 
+Next come the ECO stage's clock-gate pads, whose delay that stage can only estimate before they are routed.
+Each pad takes the Vt flavour of its own outline (RVT, LVT or SLVT) whose gated branch comes nearest the free registers' mean arrival at SS on the extraction.
+Where hold at the fast corner still fails into a padded branch, the gate itself takes its SLVT twin, and keeps it only if the branch then stays within 12 ps of the free registers at SS, the ECO stage's own bar.
+In run r11 the pad of the delay IDFT's gate went from RVT to SLVT, which put the branch at 586.8 ps at SS against 587.4 ps for the free registers (603.5 ps as RVT, 592.8 ps as LVT) and hold at -1.86 ps on 4 endpoints at FF; the gate in SLVT then put the branch at 576.6 ps at SS (10.8 ps early) and hold at +2.18 ps.
+Pads are trimmed, never removed: removing one would change the wiring, and the stage changes no wire.
+
 Next come the port registers that the tree left late.
 The tree is balanced on the flow's clock wire model, and the extraction of the routed tree reads the latest leaves of the output framer about 10 ps later than that model: in run r10 the latest port register stood at +26.9 ps after the tree and at +36.1 ps in the sign-off (``u_out_framer.tap_word[14][8]``, a scan-chain end), against the 30 ps budget.
 The port registers are the ends of the paths from every input but the clock and ``scan_en`` (which the flow's SDC leaves free) and the starts of the paths to every output.
 The stage measures each one's clock arrival at the slow corner with the SDC's own procedure for the mean arrival, and the leaf buffer of every port register more than 18 ps after the mean becomes its SLVT twin, which brings that leaf's registers about 20 ps earlier.
 The tree's buffers are all RVT, so an early leaf has no slower twin, and the stage only reports the early side.
 A trial of this step on run r10's ECO database found 138 port registers at -29.3 to +36.1 ps from the mean, swapped 6 leaf buffers, and left -29.2 to +16.0 ps.
-On run r11's routed database it swapped the same 6 leaves, and the clock report at SS went from +35.6 ps, a miss, to a worst of -29.4 ps, passing at every corner (``runs/r11_make.rst``); neither trial is a make run.
+On run r11's routed database it swapped the same 6 leaves, and the clock report at SS went from +35.6 ps, a miss, to a worst of -29.4 ps, passing at every corner; neither trial is a make run.
+In run r11's make (final database at 746bdfe) it found the port registers at -21.2 to +31.7 ps after the pad step, swapped 5 leaves and left -21.1 to +16.0 ps (``runs/r11_make.rst``).
 
 The same swaps then mend the setup paths that the ECO stage's rerouting and the port leaves leave short.
 The ECO stage repairs on the extraction of routes that it then destroys, and the new routes differ from the old by a few ps on a path: run r10's ECO stage repaired setup to +0.6 ps and read -6.6 ps on 2 endpoints after routing the whole block again (run r09's read +2.5 ps).
 Every setup path within 3 ps of failing gets the SLVT twin of each cell that drives it, from the launching register on, clock nets aside, for up to three rounds.
-On r10's ECO database that swapped 33 cells on the two paths, and setup went from -6.6 to +5.8 ps with hold unchanged at +5.9 ps (``runs/r10_make.rst``).
+On r10's ECO database that swapped 33 cells on the two paths, and setup went from -6.6 to +5.8 ps with hold unchanged at +5.9 ps (``runs/r10_make.rst``); in run r11's make, 49 cells on 3 paths, and setup went from -9.28 to +4.58 ps.
 A repair margin in the ECO stage itself would address the cause; it is not set, since it changes the ECO stage and its hour of routing.
 
 Scan

@@ -1,5 +1,5 @@
 =====================================================================
-r11 make from a fresh clone at 9569aa1, to detailed routing
+r11 make from a fresh clone at 9569aa1, resumed to sign-off
 =====================================================================
 
 Run r11 is ``make eco`` on a fresh ``git clone`` of commit 9569aa1 with an empty ``build/``, started at 19:48 on 2026-12-22 on a fresh machine of this kind (48.3 GB, 15 cores), after the machine that held run r10's build had been replaced.
@@ -22,7 +22,7 @@ global_place      14 min 2 s    5 min 37 s   3.1 GB       beside CI
 place             9 min 46 s    3 min 21 s   1.9 GB       beside CI
 cts               37 min 56 s   14 min 23 s  4.1 GB       the same lines as r10: 40 clock buffers upsized, 13 setup and 2,650 hold buffers
 grt               50 min 46 s   25 min 46 s  5.9 GB       1,092,456 um, 1,053 setup endpoints, 79 buffers, 1,349 hold buffers, as r10
-route             ROUTE_WALL    51 min 1 s   47.6 GB      ROUTE_RESULT
+route             1 h 36 min    51 min 1 s   47.6 GB      0 router violations after six passes, as r10
 ================  ============  ===========  ===========  =============================================================================
 
 Every stage through global routing printed r10's figures, and the router's passes counted r10's violations (33,829, 5,286 and 3,900 in the first three), so at the pinned thread counts this build repeats run r10's up to detailed routing.
@@ -138,6 +138,94 @@ Total                           1.82          1.12
 The standard cells leak 0.79 mW at SS against 0.092 mW at TT (8.6 times).
 The SRAM's Liberty has a single corner, so the SRAMs' 1.03 mW is the same at both; their leakage at SS is not modelled.
 The routed database lacks the ECO stage's hold buffers and the finish stage's SLVT cells, which add some leakage; the TT total here (1.12 mW) is within 0.01 mW of the sign-off's figure for run r10's final database (1.13 mW).
+
+The make resumed: ECO and finish stages
+========================================
+
+In the next session (2026-12-23) the machine and ``build/`` (``/var/cache/srsc-r11``) had survived.
+The clone was fast-forwarded to commit 723a1ce and ``make signoff`` (``SIGNOFF_CORES=12 SIGNOFF_RECORD=1``) started at 01:32; it took over from the route stage's content-keyed stamp, and ran the ECO stage of fd6e7a5 and 7ee01a1 from the start.
+A memory sampler logged ``free -m`` every 30 s.
+
+ECO stage
+---------
+
+The stage printed the gate measurements of the trial above, padded the delay IDFT's gate (``eco_clkpad_0``), buffered the same 2 slew nets with 3 buffers, resized 4 cells for setup (6 endpoints) and inserted 446 hold buffers for 456 endpoints, all as in the trial, and then routed all 182,550 signal nets again from their global routes.
+
+======  ===========  ===========
+Pass    Violations   Wall time
+======  ===========  ===========
+0       34,074       24 min 0 s
+1       5,333        29 min 23 s
+2       4,013        13 min 56 s
+3       169          7 min 9 s
+4       2            2 min 38 s
+5       0            3 s
+======  ===========  ===========
+
+The router took 1 h 17 min 16 s and peaked at 47,772 MB; the machine's used memory reached 48,293 MB, and up to 5,266 MB went to the swap file (``dr_memory``).
+The stage ended at 03:10, 1 h 38 min after it began, with its own extraction of the rerouted block:
+
+::
+
+    ECO: the router ended with 0 violations
+    ECO: setup -17.9 -> -9.3 ps, hold -26.5 -> -9.8 ps
+
+Hold had been repaired to +10.0 ps on the stage's estimate, and read -9.85 ps at FF after the rerouting (run r10: +5.8 ps).
+
+Finish stage, first attempt (723a1ce): stopped on hold
+------------------------------------------------------
+
+The finish stage's swaps took setup from -9.28 to +4.58 ps (49 cells on 3 setup paths to SLVT, 1 slew driver, 3 port leaves, port registers -15.8 to +15.0 ps at SS), but left hold at -9.85 ps, and the stage stopped as written (``finish_vt: timing fails after the swaps``).
+An OpenROAD session outside make on the ECO stage's database and extraction listed the hold misses: 30 endpoints at FF, none at SS, all in the delay IDFT, captured by registers behind its clock gate, for example ``u_corner_turn.g_bank[0].read_word[17]`` (clock at 297.8 ps at FF) through one NOR2x1 to ``u_delay_idft.transport_data[17]`` (clock at 376.0 ps), -9.85 ps.
+The same session measured that gate's branch on the extraction before and after the stage:
+
+==================================  ============  ============
+Mean clock arrival                  SS (ps)       FF (ps)
+==================================  ============  ============
+Free registers, routed database     587.7         320.5
+Delay IDFT branch, routed database  563.2         325.1
+Free registers, after the ECO       587.4         320.3
+Delay IDFT branch, after the ECO    603.5         348.3
+==================================  ============  ============
+
+The pad added 40.3 ps at SS where the stage had estimated 19.4 ps, and 23.2 ps at FF: the branch went from 24.5 ps early to 16.1 ps late at SS, and stood 28 ps after the free registers at FF.
+The stage had repaired hold against its estimate, so the paths into that branch lost the difference.
+In the same session, with the extraction kept, the pad as SLVT put the branch at 586.8 ps at SS (0.6 ps before the free registers) and 340.9 ps at FF, and hold at -1.86 ps on 4 endpoints; the gate as SLVT as well put the branch at 576.6 ps at SS and 337.2 ps at FF, and hold at +2.18 ps at FF (+5.54 ps at SS).
+
+Finish stage, second attempt (746bdfe)
+--------------------------------------
+
+Commit 746bdfe gives the finish stage a step ahead of its port leaves: each ECO pad takes the Vt flavour of its own outline whose branch comes nearest the free registers at SS on the extraction, and a padded gate whose branch still takes hold misses at FF takes its SLVT twin, if its branch then stays within 12 ps of the free registers at SS (the ECO stage's own bar).
+``make signoff`` was started again at 746bdfe at 03:53 and took over from the ECO stage's stamp.
+The finish stage's lines, as printed (the setup path cells left out):
+
+::
+
+    finish_vt: before, setup -9.28 ps, hold -9.85 ps
+    finish_vt: round 1, 13 pins over 0.95 of their slew limit
+    finish_vt: u_spatial_dft.g_half[1].g_slot[1].slot_data[55]$_DFF_P_/SE 305.83 ps (limit 320.00): place46406 BUFx10_ASAP7_75t_L -> BUFx10_ASAP7_75t_SL
+    finish_vt: round 2, 0 pins over 0.95 of their slew limit
+    finish_vt: clock pad eco_clkpad_0 as BUFx4_ASAP7_75t_R: gate u_delay_idft.u_clock_gate.u_icg 603.5 ps at SS, 348.3 ps at FF; free registers 587.4 ps, 320.3 ps
+    finish_vt: clock pad eco_clkpad_0 as BUFx4_ASAP7_75t_L: gate u_delay_idft.u_clock_gate.u_icg 592.8 ps at SS, 343.3 ps at FF; free registers 587.4 ps, 320.3 ps
+    finish_vt: clock pad eco_clkpad_0 as BUFx4_ASAP7_75t_SL: gate u_delay_idft.u_clock_gate.u_icg 586.8 ps at SS, 340.9 ps at FF; free registers 587.4 ps, 320.3 ps
+    finish_vt: clock pad eco_clkpad_0: BUFx4_ASAP7_75t_R -> BUFx4_ASAP7_75t_SL, gate u_delay_idft.u_clock_gate.u_icg -0.6 ps from the free registers at SS
+    finish_vt: 4 hold misses at the fast corner, -1.86 ps at worst; 1 padded gates capture them
+    finish_vt: clock gate u_delay_idft.u_clock_gate.u_icg as ICGx1_ASAP7_75t_SL: gate u_delay_idft.u_clock_gate.u_icg 576.6 ps at SS, 337.2 ps at FF; free registers 587.4 ps, 320.3 ps
+    finish_vt: clock gate u_delay_idft.u_clock_gate.u_icg ICGx1_ASAP7_75t_R -> ICGx1_ASAP7_75t_SL, hold 2.18 ps at worst
+    finish_vt: 138 port registers, -21.2 to +31.7 ps from the mean arrival at the slow corner
+    finish_vt: port register u_out_framer.tap_word[14][8]$_DFF_P_ at +31.7 ps: leaf clkbuf_leaf_26_u_out_framer.buffer_clk BUFx8_ASAP7_75t_R -> BUFx8_ASAP7_75t_SL
+    finish_vt: port register u_out_framer.m_axis_tdata[45]$_SDFF_PN0_ at +18.6 ps: leaf clkbuf_leaf_313_clk_regs BUFx8_ASAP7_75t_R -> BUFx8_ASAP7_75t_SL
+    finish_vt: port register u_out_framer.m_axis_tdata[48]$_SDFF_PN0_ at +22.1 ps: leaf clkbuf_leaf_312_clk_regs BUFx8_ASAP7_75t_R -> BUFx8_ASAP7_75t_SL
+    finish_vt: port register u_out_framer.m_axis_tdata[34]$_SDFF_PN0_ at +27.6 ps: leaf clkbuf_leaf_316_clk_regs BUFx8_ASAP7_75t_R -> BUFx8_ASAP7_75t_SL
+    finish_vt: port register u_out_framer.m_axis_tdata[44]$_SDFF_PN0_ at +24.6 ps: leaf clkbuf_leaf_311_clk_regs BUFx8_ASAP7_75t_R -> BUFx8_ASAP7_75t_SL
+    finish_vt: 5 port leaves swapped to SLVT; port registers -21.1 to +16.0 ps from the mean arrival
+    finish_vt: setup round 1, 3 endpoints within 3.0 ps, worst -9.28 ps, 54 cells on their paths
+    finish_vt: setup round 2, 0 endpoints within 3.0 ps, worst 4.58 ps, 0 cells on their paths
+    finish_vt: 49 cells on setup paths swapped to SLVT
+    finish_vt: 57 drivers swapped to SLVT; 0 pins over the limit; setup -9.28 -> 4.58 ps, hold -9.85 -> 2.18 ps
+
+Hold ended at +2.18 ps on the flow's timer, on the ECO stage's extraction, and setup at +4.58 ps.
+The port registers went from -21.2 to +31.7 ps at SS to -21.1 to +16.0 ps after 5 leaves; the early side moved from -29.4 ps in the trial on the routed database to -21.1 ps, since the delay IDFT's branch now stands 10.8 ps before the free registers instead of 24.5 ps.
 
 What r11 leaves
 ===============
