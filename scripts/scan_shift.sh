@@ -108,7 +108,7 @@ if [ ! -s "$cells" ]; then
   fi
   mv "$cells.$$" "$cells"
 fi
-sources=("$cells" tb/cells/ICGx1_ASAP7_75t_R.sv tb/fakeram_256x128.sv "$work/netlist.v" tb/srsc_scan_tb.sv)
+sources=("$cells" tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/ICGx1_ASAP7_75t_SL.sv tb/fakeram_256x128.sv "$work/netlist.v" tb/srsc_scan_tb.sv)
 
 # The bench checks every flop at its place in the list, by its instance name
 awk '
