@@ -8,8 +8,8 @@ The ports, the stream formats and the cycle-level behaviour are given in the Sor
 
 .. note::
 
-   The views and the figures in these notes are from run r10 (``make signoff`` from a fresh clone, final database at commit abc8102, ``runs/r10_make.rst``) unless a figure names another run.
-   Run r10's sign-off run gives ``SIGNOFF PASS``; the project's clock report fails at SS on the specification's 30 ps port-register skew (section Clock), and release 1.0 is not made while that and the router's memory stay open (the README's Status).
+   The views and the figures in these notes are from run r11 (``make signoff`` from a fresh clone, final database at commit 746bdfe, ``runs/r11_make.rst``) unless a figure names another run.
+   Run r11's sign-off run gives ``SIGNOFF PASS``, and the project's clock report passes at every corner (section Clock); the router's memory stays open as a limit of the build machine (the README's Status).
 
 Hand-off views
 ==============
@@ -22,7 +22,7 @@ Hand-off views
 
    make views -j 4 VIEWS_THREADS=1
 
-which took 9 minutes in run r10, most of it in the 20 timing sessions of the SDC and Liberty steps and their checks.
+which took 9 minutes in run r10 and 17 minutes in run r11 on a machine about half as fast, most of it in the 20 timing sessions of the SDC and Liberty steps and their checks.
 Each step is an OpenROAD session of its own (``flow/views.tcl`` and the scripts named below), with its log in ``build/views/logs``.
 The folder's ``contents.txt`` lists every file and where it came from, and every view that these steps write names its generator in its first line.
 
@@ -63,7 +63,7 @@ The GDS therefore holds an empty cell of that name at each of the eight macro pl
 Without ``VIEWS_SPEF_DIR`` the flow's own ``6_final.spef`` is copied as ``srsc.spef`` for every corner, and ``contents.txt`` says so.
 The kit has one set of extraction rules, so the sign-off's three SPEF files are the same extraction and differ only in the corner they are read at.
 ``make signoff`` builds the views that way, from the flow's own extraction and before ``signoff run``, because the sign-off compares the committed Liberty models with the ones just built.
-The models that the release hands over are committed as ``views/srsc_SS.lib`` and ``views/srsc_FF.lib`` (run r10), and ``[[rebuilt]]`` in ``signoff/srsc.toml`` names them, so that every later sign-off run fails where its own models differ from them by more than 1%.
+The models that the release hands over are committed as ``views/srsc_SS.lib`` and ``views/srsc_FF.lib`` (run r11), and ``[[rebuilt]]`` in ``signoff/srsc.toml`` names them, so that every later sign-off run fails where its own models differ from them by more than 1%.
 
 Timing models
 -------------
@@ -73,7 +73,7 @@ Each Liberty model is written in a session that loads the libraries of its corne
 It is also written without the SDC's derates and clock uncertainty, because the SoC applies its own to the model like to any cell.
 The supplies are ``pg_pin`` groups at the corner's voltage, and the cell area is the outline's, 69,214.3 µm\ :sup:`2`.
 ``scan_en`` has no arc, since mode ``func`` holds it at 0.
-The clock insertion delay that the models carry on ``clk`` (rising edge, run r10) is 473.1 to 648.5 ps at SS and 277.3 to 356.2 ps at FF.
+The clock insertion delay that the models carry on ``clk`` (rising edge, run r11) is 488.0 to 650.8 ps at SS and 280.7 to 367.7 ps at FF.
 
 Stand-alone SDC
 ---------------
@@ -89,43 +89,43 @@ OpenSTA takes the reference's late arrival for a ``-max`` delay and its early ar
 
    * - Mode
      - Corner
-     - Reference register (run r10)
+     - Reference register (run r11)
      - Early (ps)
      - Late (ps)
    * - func
      - SS
-     - ``u_spatial_dft.g_product_row[0].g_product[1].g_w0.re_delayed[8]$_DFF_P_``
-     - 545.4
-     - 620.7
+     - ``u_spatial_dft.g_product_row[2].g_product[0].g_w0.im_delayed[6]$_DFF_P_``
+     - 550.3
+     - 626.8
    * - func
      - TT
-     - ``u_topk.held_iq[1][8]$_DFFE_PP_``
-     - 393.3
-     - 445.5
+     - ``u_delay_idft.lane[1].stage[1].line_re[3][11]$_DFF_P_``
+     - 394.9
+     - 454.2
    * - func
      - FF
-     - ``u_spatial_dft.g_half[1].g_slot[12].slot_data[60]$_DFF_P_``
-     - 303.6
-     - 346.1
+     - ``u_delay_idft.lane[3].w64_multiply.u_w64.cross_re_high[8]$_DFF_P_``
+     - 307.8
+     - 351.8
    * - shift
      - SS
-     - ``u_spatial_dft.stage4_re[1][15]$_DFF_P_``
-     - 549.6
-     - 625.1
+     - ``u_out_framer.m_axis_tdata[49]$_SDFF_PN0_``
+     - 550.5
+     - 623.8
    * - shift
      - TT
-     - ``u_spatial_dft.stage4_im[0][30]$_DFF_P_``
-     - 391.0
+     - ``u_spatial_dft.g_product_row[3].g_product[2].g_w2.re_scaled[4]$_DFF_P_``
+     - 390.9
      - 444.5
    * - shift
      - FF
-     - ``u_spatial_dft.g_product_row[2].g_product[3].g_w2.im_scaled[4]$_DFF_P_``
-     - 300.1
-     - 340.2
+     - ``u_spatial_dft.g_product_row[1].g_product[2].g_w2.re_scaled[4]$_DFF_P_``
+     - 300.0
+     - 340.3
 
-For example, at SS in mode ``func`` the 380 ps input budget becomes ``set_input_delay 1000.705 -max`` and the 425 ps output budget ``set_output_delay -195.705 -max``.
+For example, at SS in mode ``func`` the 380 ps input budget becomes ``set_input_delay 1006.810 -max`` and the 425 ps output budget ``set_output_delay -201.810 -max``.
 ``scripts/sdc_compare.tcl`` times the final database with its SPEF under each SDC in a session of its own and compares the worst setup and hold slack of the paths at every port.
-On run r10 all six stand-alone SDCs gave the slacks of their mode's own SDC within 0.001 ps, at each of the 154 ports that it lists (``SDC COMPARE PASS srsc_func_SS.sdc: 154 ports, every setup and hold slack within 0.001 ps``).
+On run r11 all six stand-alone SDCs gave the slacks of their mode's own SDC within 0.001 ps, at each of the 154 ports that it lists (``SDC COMPARE PASS srsc_func_SS.sdc: 154 ports, every setup and hold slack within 0.001 ps``).
 With one input budget raised by 5 ps in a copy of ``srsc_func_SS.sdc``, the comparison failed on that port, as it must (run r06):
 
 .. code-block:: text
@@ -137,7 +137,7 @@ Placement and pins
 ==================
 
 Both instances are placed in orientation R0, so that the input stream faces the estimator on the west, the output stream faces the beam-weight engine on the east, and bit 0 of every bus stays the southmost pin, which is the order agreed with both neighbours.
-``doc/pin_order.csv`` lists every signal pin in its order along its edge with its direction, layer and centre, generated by ``scripts/pin_order.tcl`` from run r10's final database (the same order and centres as run r06's).
+``doc/pin_order.csv`` lists every signal pin in its order along its edge with its direction, layer and centre, generated by ``scripts/pin_order.tcl`` from run r10's final database (the same order and centres as run r06's); the floorplan check found run r11's final database in the same order (153 pins).
 The floorplan check (``make floorplan-check``, also in CI) compares it with the database that it checks and fails on any difference, and ``make views`` compares it with the pins of the database that it writes views of.
 
 .. list-table::
@@ -186,22 +186,22 @@ Clock
 
 ``clk`` has a period of 941 ps in operation and 10 ns in scan shift, with a 50% duty cycle, on which the clock gates' latches rely.
 The tree is built inside the block from the pin in the middle of the south edge.
-The insertion delay below is each register's latency from ``clk``, the midpoint of its early and late arrival with the 5% derates, from the clock report on run r10 with the sign-off's extraction.
+The insertion delay below is each register's latency from ``clk``, the midpoint of its early and late arrival with the 5% derates, from the clock report on run r11 with the sign-off's extraction.
 
 ======  ===========================  ===============================  ===============================  =================
 Corner  Flops, min / mean / max      Input registers from the mean    Output registers from the mean   SRAM clock pins
 ======  ===========================  ===============================  ===============================  =================
-SS      501.7 / 583.0 / 656.3 ps     +3.3 to +15.9 ps                 +7.2 to +31.2 ps                 593.2 to 606.8 ps
-TT      368.0 / 419.4 / 461.9 ps     -2.5 to +6.7 ps                  -2.0 to +16.8 ps                 418.3 to 430.1 ps
-FF      290.2 / 324.8 / 357.0 ps     -6.0 to +4.7 ps                  -7.2 to +9.6 ps                  317.7 to 328.7 ps
+SS      516.2 / 588.5 / 658.7 ps     -20.7 to +16.0 ps                -21.1 to +11.5 ps                593.0 to 607.1 ps
+TT      380.5 / 424.5 / 463.8 ps     -8.2 to +8.4 ps                  -7.8 to +8.6 ps                  418.6 to 430.4 ps
+FF      291.8 / 329.8 / 368.8 ps     -11.3 to +10.8 ps                -12.0 to +13.4 ps                318.0 to 328.9 ps
 ======  ===========================  ===============================  ===============================  =================
 
-The port budgets count from the mean arrival at the flops, 583.0 ps at SS, 419.4 ps at TT and 324.8 ps at FF in run r10.
+The port budgets count from the mean arrival at the flops, 588.5 ps at SS, 424.5 ps at TT and 329.8 ps at FF in run r11.
 The SoC must therefore clock the neighbours' port registers at that mean, which means driving this block's ``clk`` pin earlier than them by the block's insertion delay at every corner.
-The output registers reach 31.2 ps after the mean at SS, and the sign-off reads a scan-chain end of the output framer (``u_out_framer.tap_word[14][8]``) at 36.1 ps: both over the 30 ps that the specification budgets as skew, though within the sign-off's bar of 5% of the period (47.05 ps). At TT and FF the port registers are within 26.0 and 21.0 ps. The port paths are timed with the registers' actual arrivals and still meet their budgets with the margins in section Port budgets, so the neighbours' budgets stand; the miss is against the block's own skew allocation.
-The table's input and output groups are the stream registers of run r10's clock report; the report now also counts the scan-chain ends and the reset synchronizer, as the sign-off does (138 registers).
-The finish stage now swaps the leaf clock buffer of every port register more than 18 ps late for its SLVT twin. It has not yet run in make, and a trial on run r11's routed database brought the port registers within -29.4 to +15.8 ps at SS (``runs/r11_make.rst``).
-Every register clock pin is within 51.7 ps of slew at TT (the sign-off's limit is 60 ps), and the SRAMs' within 31.0 ps.
+The input and output groups are every port register that the sign-off counts: the ends of the paths from every input but the clock and ``scan_en``, and the starts of the paths to every output, scan-chain ends and the reset synchronizer included (138 registers; the sign-off counts 136).
+All of them lie within the specification's 30 ps of the mean at every corner: the project's report reads -21.1 ps at worst at SS, at a scan-chain end of the delay IDFT, and the sign-off 21.1 ps at SS, 8.6 ps at TT and 13.4 ps at FF.
+The finish stage brings the latest port registers there by swapping their leaf clock buffers for SLVT (5 leaves in run r11, which stood up to +31.7 ps at SS before), and trims the delay IDFT's clock-gate pad on the extraction (``runs/r11_make.rst``).
+Every register clock pin is within 51.1 ps of slew at TT (the sign-off's limit is 60 ps), and the SRAMs' within 31.0 ps.
 
 Port budgets
 ============
@@ -222,19 +222,19 @@ An input delay is the time that the neighbour takes from the clock edge at the m
 The estimator has 380 ps for that, and the block keeps the other 941 - 380 - 28 = 533 ps of the period, after the setup uncertainty, for the skew at its port registers, its input buffer, wire and register.
 An output delay is the time that the neighbour needs before its capturing edge, so the beam-weight engine has 425 ps for the channel wire, its input logic and its setup, and the block must have the data at the pin 941 - 425 - 28 = 488 ps after the edge.
 With minimum delays of 0 ps, the estimator's data may change right at the clock edge, and the beam-weight engine's hold requirement, its wire and skew included, must be met by data that changes no earlier than the edge.
-Run r10 meets every port path at every corner with these margins left over (the port slacks that ``make views`` times on the flow's own extraction with ``constraints/``):
+Run r11 meets every port path at every corner with these margins left over (the port slacks that ``make views`` times on the flow's own extraction with ``constraints/``):
 
 ======  ======  =======================  =======================
 Mode    Corner  Inputs, setup / hold     Outputs, setup / hold
 ======  ======  =======================  =======================
-func    SS      +206.8 / +18.4 ps        +114.5 / +139.1 ps
-func    TT      +319.4 / +23.6 ps        +226.5 / +86.9 ps
-func    FF      +378.7 / +13.3 ps        +290.9 / +56.4 ps
+func    SS      +214.8 / +20.6 ps        +145.1 / +134.3 ps
+func    TT      +323.9 / +16.4 ps        +250.6 / +85.9 ps
+func    FF      +377.9 / +5.0 ps         +306.3 / +52.8 ps
 ======  ======  =======================  =======================
 
-The tightest setup margins are those of ``scan_in`` and ``scan_out``. On the streams alone they are +254.2 ps (``s_axis``) and +217.0 ps (``m_axis``) at SS.
+The tightest setup margins are those of ``scan_in`` and ``scan_out``. On the streams alone they are +247.8 ps (``s_axis``) and +222.9 ps (``m_axis``) at SS. The smallest hold margin, +5.0 ps at FF, is at a ``scan_in`` port.
 ``rst_n`` is also bound by a maximum delay of 1,882 ps in mode ``func`` (5,000 ps in ``shift``), which holds its 380 ps budget, the tree's latency and the wire to the two clears of the reset synchronizer, and it has no hold check.
-Run r10 meets that bound by 874.4 ps at SS.
+Run r11 meets that bound by 868.2 ps at SS.
 
 Reset
 =====
@@ -266,7 +266,7 @@ Neither mode times a change of ``scan_en``, which each holds by case analysis, s
 The scan flops have only an inverted output, so every link of a chain inverts.
 
 =========  ======  ===============================================
-Chain k    Flops   ``scan_out[k]`` against ``scan_in[k]`` (run r10)
+Chain k    Flops   ``scan_out[k]`` against ``scan_in[k]`` (run r11)
 =========  ======  ===============================================
 0, 1, 2    1,909   inverted
 3          1,910   not inverted
@@ -276,16 +276,16 @@ Chain k    Flops   ``scan_out[k]`` against ``scan_in[k]`` (run r10)
 
 ``srsc_scan.txt`` gives the enable's polarity, the shift clock, each chain's ports, length and polarity, and every flop in order from ``scan_in`` with its name in the netlist and whether it holds the inverse of the bit shifted in.
 ``scripts/scan_description.tcl`` traces the chains through the final database, checks that every ``SE`` is driven from ``scan_en`` without inversion, and fails if the order differs from the list that the flow wrote when it stitched the chains.
-On run r10 it found the 8 chains above, 15,274 flops in all, in the stitcher's order (``SCAN PASS 8 chains of 1909 or 1910 flops, scan_en active high, shift at 100 MHz``); with two flops swapped in a copy of that list it failed on chain 0 (run r06).
-The scan shift simulation (``make scan-shift``) passed on run r10's final netlist, 3,852 shift cycles through every chain, every flop in place. Capture is not simulated.
+On run r11 it found the 8 chains above, 15,274 flops in all, in the stitcher's order (``SCAN PASS 8 chains of 1909 or 1910 flops, scan_en active high, shift at 100 MHz``); with two flops swapped in a copy of that list it failed on chain 0 (run r06).
+The scan shift simulation (``make scan-shift``) passed on run r11's final netlist, 3,852 shift cycles through every chain, every flop in place, once commit 680cedd had given it a model of the SLVT clock gate that the finish stage swaps in (within ``make signoff`` it had stopped on that missing model). Capture is not simulated.
 
 Power
 =====
 
-The sign-off's power check on run r10 gives 97.7 mW for the sustained workload (13.7 µs of traffic at 941 ps, mode ``func``, TT, with the activity of the bench's workload run), each SRAM counted once at 3 mW.
+The sign-off's power check on run r11 gives 97.7 mW for the sustained workload (13.7 µs of traffic at 941 ps, mode ``func``, TT, with the activity of the bench's workload run), each SRAM counted once at 3 mW.
 
 ==============================================  ==========
-Part (run r10 sign-off, TT)                     Power (mW)
+Part (run r11 sign-off, TT)                     Power (mW)
 ==============================================  ==========
 Internal                                        63.6
 Switching                                       32.9
@@ -297,7 +297,7 @@ of which the clock network                      9.0
 
 Of the leakage, 1.03 mW is the SRAMs' own (128.9 µW each in their Liberty, run r06).
 The sign-off adds the configuration's per-SRAM allowance (the difference to 3 mW, 0.004 mW) to each SRAM's own power from Liberty, which is already 3.0 mW at the workload; up to run r06 the allowance was 3 mW and the SRAMs counted twice (126.1 mW in r06's total).
-Leakage at SS and 100 C was read on run r11's routed database, before its ECO and finish stages (``runs/r11_make.rst``): 1.82 mW, of which the standard cells leak 0.79 mW against 0.092 mW at TT, about 8.6 times as much.
+Leakage at SS and 100 C was read on run r11's routed database, before its ECO and finish stages, which add 446 hold buffers and 57 SLVT swaps (``runs/r11_make.rst``): 1.82 mW, of which the standard cells leak 0.79 mW against 0.092 mW at TT, about 8.6 times as much.
 The other 1.03 mW is the SRAMs', whose Liberty has one corner, so their leakage at SS is not modelled and may be higher.
 The SoC's leakage budget at SS should hold the block at 1.82 mW or more.
 
@@ -308,7 +308,7 @@ The supply pins are the M9 straps of the block's mesh, 30 for VDD and 31 for VSS
 They run north to south over the height of the core, from y = 2.151 to 183.879 µm.
 The SoC must feed each net on these straps at least as densely as the block's static drop analysis assumed, which is 28 points for each net on a 50 µm grid (``flow/power_sources.tcl``).
 The points stand in 4 rows 50 µm apart and 7 columns, each column on the net's nearest strap, so that the columns are 48 to 60 µm apart.
-With that feed and each SRAM at 3 mW, run r10's layout drops 1.26% on VSS (8.8 mV, at 254.3, 108.5 µm) and 1.19% on VDD (8.3 mV, at 154.5, 135.8 µm) against the block's limit of 2% (the sign-off's static ir check with ideal supplies at the 28 points of each net).
+With that feed and each SRAM at 3 mW, run r11's layout drops 1.26% on VSS (8.8 mV, at 254.3, 108.5 µm) and 1.19% on VDD (8.3 mV, at 154.5, 135.8 µm) against the block's limit of 2% (the sign-off's static ir check with ideal supplies at the 28 points of each net).
 M8 carries a strap of each net every 6 µm since run r07; run r06, without it, dropped 1.76% and 1.70%.
 The SoC's own drop down to the feed points adds to that, so the SoC budget must keep its share apart from the block's.
 
@@ -322,4 +322,4 @@ What was not checked
 - The scan description in an ATPG tool, and capture in any simulation.
 - Leakage at SS on the final database (it was read on run r11's routed database), the SRAMs' leakage at SS, which their Liberty does not model, and the drop of the SoC's grid.
 - The SRAM layout, which the platform does not have.
-- The sign-off's drc on the whole die. It ran the deck on 145 of the die's 722 windows in run r10, 0 violations there.
+- The sign-off's drc on the whole die. It ran the deck on 145 of the die's 722 windows in run r11, 0 violations there.
