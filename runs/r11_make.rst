@@ -321,6 +321,18 @@ FF       329.8           291.8 / 368.8 ps     -11.3 to +10.8 ps    -12.0 to +13.
 The clock-pin slew at TT is 51.1 ps at most over 15,276 register pins and 31.0 ps at the SRAMs.
 The delay IDFT's 5,577 registers have a mean of 576.6 ps at SS against 587.1 ps for the free registers.
 
+Release bars
+------------
+
+``signoff run signoff/srsc.toml --release -j 12`` on this run's results, from a clone at commit 84479c4 (this run's Liberty models and ``runs/signoff.csv`` committed, its ``build/`` linked to this run's), with its own output folder, ran beside the project's checks and a CI rehearsal and gave, in 4,601 s:
+
+::
+
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  routing      5 of 5 items passed, 4601 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS srsc: 30 passed; not applicable: frozen, antenna, levels, faults
+
 What r11 leaves
 ===============
 

@@ -53,6 +53,7 @@ The planned size was corrected at the RTL freeze: the first estimate was 52,000 
 
 Release 1.0 is not made yet.
 Run r11 gives the figures that it would carry, but its scan shift simulation failed inside that make (on the missing model of the SLVT clock gate, added at 680cedd) and passed only when run again by itself, so the release waits for one `make signoff` in which the sign-off and every project check pass together, at 680cedd or later; with run r11's `build/`, that make takes over from the finish stage's stamp and runs the views, the sign-off and the checks again (about 2 h on r11's machine).
+`signoff run signoff/srsc.toml --release -j 12` on run r11's results, from a clone at commit 84479c4 (run r11's models and `runs/signoff.csv` committed), gave `SIGNOFF PASS srsc: 30 passed; not applicable: frozen, antenna, levels, faults`, `rebuilt` (2 of 2) and `record` (21 of 21) among them, in 77 min; the sign-off does not count the project's own rows.
 The open `dr_memory` row concerns the build machine, not the block's figures, and stays a known limitation of the release.
 What it is to hand over is built and checked: `make signoff` builds every view of issue 10 from the final database into `build/flow/results/asap7/srsc/base/views` (`make views` alone on an existing final database), and run r11's views all passed their own checks (`doc/integration.rst`, section Hand-off views).
 The timing models that it hands over are committed as `views/srsc_SS.lib` and `views/srsc_FF.lib` from run r11 and named under `[[rebuilt]]`, so every later sign-off run compares its own models with them.
