@@ -324,7 +324,7 @@ The delay IDFT's 5,577 registers have a mean of 576.6 ps at SS against 587.1 ps 
 Release bars
 ------------
 
-``signoff run signoff/srsc.toml --release -j 12`` on this run's results, from a clone at commit 84479c4 (this run's Liberty models and ``runs/signoff.csv`` committed, its ``build/`` linked to this run's), with its own output folder, ran beside the project's checks and a CI rehearsal and gave, in 4,601 s:
+``signoff run signoff/srsc.toml --release -j 12`` on this run's results, from a clone at commit 84479c4 (this run's Liberty models and ``runs/signoff.csv`` committed, its ``build/`` linked to this run's), with its own output folder, ran beside the project's checks and the scan shift simulation and gave, in 4,601 s:
 
 ::
 
