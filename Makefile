@@ -47,6 +47,12 @@ CLOCK_SPEF_DIR ?=
 clock-report:
 	scripts/clock_report.sh $(CLOCK_ODB) $(CLOCK_SPEF_DIR)
 
+# Leakage by power group at SS, TT and FF, one session a corner (a report, not a check)
+LEAK_ODB ?= build/flow/results/asap7/srsc/base/6_final.odb
+.PHONY: leakage
+leakage:
+	scripts/leakage.sh $(LEAK_ODB)
+
 # Scan shift simulation through every chain, by default on the final netlist.
 # SCAN_NETLIST may also name a database (.odb), whose netlist is written first.
 SCAN_NETLIST ?= build/flow/results/asap7/srsc/base/6_final.v

@@ -297,9 +297,22 @@ of which the clock network                      9.0
 
 Of the leakage, 1.03 mW is the SRAMs' own (128.9 µW each in their Liberty, run r06).
 The sign-off adds the configuration's per-SRAM allowance (the difference to 3 mW, 0.004 mW) to each SRAM's own power from Liberty, which is already 3.0 mW at the workload; up to run r06 the allowance was 3 mW and the SRAMs counted twice (126.1 mW in r06's total).
-Leakage at SS and 100 C was read on run r11's routed database, before its ECO and finish stages, which add 446 hold buffers and 57 SLVT swaps (``runs/r11_make.rst``): 1.82 mW, of which the standard cells leak 0.79 mW against 0.092 mW at TT, about 8.6 times as much.
-The other 1.03 mW is the SRAMs', whose Liberty has one corner, so their leakage at SS is not modelled and may be higher.
-The SoC's leakage budget at SS should hold the block at 1.82 mW or more.
+Leakage on run r11's final database, by ``make leakage`` (``scripts/leakage.sh``, one OpenROAD session a corner, no activity needed), at the Liberty corners' own conditions (SS at 100 C, TT at 25 C, FF at 0 C):
+
+======================  ============  ============  ============
+Group (mW)              SS, 100 C     TT, 25 C      FF, 0 C
+======================  ============  ============  ============
+Sequential              0.188         0.026         0.017
+Combinational           0.603         0.066         0.041
+Clock network           0.015         0.002         0.001
+Standard cells          0.806         0.094         0.059
+Eight SRAMs             1.031         1.031         1.031
+Total                   1.837         1.125         1.090
+======================  ============  ============  ============
+
+The standard cells leak 8.6 times as much at SS as at TT.
+The SRAMs' Liberty has one corner, so their leakage at SS is not modelled and may be higher.
+The SoC's leakage budget at SS should hold the block at 1.84 mW or more.
 
 Supply
 ======
@@ -320,6 +333,6 @@ What was not checked
 - The abstract in an SoC tool. No SoC has placed or routed the LEF, and whether SoC cells may abut the outline has not been checked against the kit's rules.
 - The stand-alone SDCs in any tool but OpenROAD.
 - The scan description in an ATPG tool, and capture in any simulation.
-- Leakage at SS on the final database (it was read on run r11's routed database), the SRAMs' leakage at SS, which their Liberty does not model, and the drop of the SoC's grid.
+- The SRAMs' leakage at SS, which their Liberty does not model, and the drop of the SoC's grid.
 - The SRAM layout, which the platform does not have.
 - The sign-off's drc on the whole die. It ran the deck on 145 of the die's 722 windows in run r11, 0 violations there.

@@ -140,6 +140,21 @@ The standard cells leak 0.79 mW at SS against 0.092 mW at TT (8.6 times).
 The SRAM's Liberty has a single corner, so the SRAMs' 1.03 mW is the same at both; their leakage at SS is not modelled.
 The routed database lacks the ECO stage's hold buffers and the finish stage's SLVT cells, which add some leakage; the TT total here (1.12 mW) is within 0.01 mW of the sign-off's figure for run r10's final database (1.13 mW).
 
+On the final database (746bdfe), ``make leakage`` (``scripts/leakage.sh``, one session a corner) gave in 6 min 12 s:
+
+::
+
+    LEAKAGE corner=SS group=Total mW=1.8371
+    LEAKAGE corner=SS group=standard_cells mW=0.8059
+    LEAKAGE corner=TT group=Total mW=1.1250
+    LEAKAGE corner=TT group=standard_cells mW=0.0936
+    LEAKAGE corner=FF group=Total mW=1.0901
+    LEAKAGE corner=FF group=standard_cells mW=0.0587
+    LEAKAGE PASS: SS, TT and FF on .../6_final.odb (the SRAMs' Liberty has one corner)
+
+The ECO and finish stages added 0.016 mW at SS to the routed database's standard cells (0.79 mW). The FF library is characterized at 0 C, so FF leaks less than TT.
+Given a database path that does not exist, the script printed ``LEAKAGE FAIL database '/nonexistent.odb' can't be read`` and exited 1.
+
 The make resumed: ECO and finish stages
 ========================================
 

@@ -42,7 +42,7 @@ Open, with its figure in `signoff/pending`:
 | Scan | 8 balanced chains, every flop but the synchronizer's two | 8 chains of 1,909 or 1,910 flops, 15,274 of 15,276 flops (`make views`' scan description and the floorplan check); shift simulation passes on the final netlist (3,852 shift cycles, every flop in place), run again at commit 680cedd with the SLVT clock gate's model |
 | DRC, LVS, routing | clean | drc: 258 rules on 145 of the die's 722 windows, 0 violations; lvs: 0 shorts, 0 of 183,002 nets open; routing: 0 violations, 0 of 183,000 signal nets open |
 | Electrical | the library's limits | 0 pins over at every corner; worst slew 297.9 ps against 320 ps at SS |
-| Power | (workload at the signed-off period) | 97.7 mW at TT on the workload, 1.13 mW of it leakage and 9.0 mW the clock network, each SRAM at 3 mW; leakage at SS 1.82 mW (run r11's routed database before its ECO and finish stages, SRAMs at their single-corner 1.03 mW) |
+| Power | (workload at the signed-off period) | 97.7 mW at TT on the workload, 1.13 mW of it leakage and 9.0 mW the clock network, each SRAM at 3 mW; leakage at SS 1.84 mW, 0.81 mW of it the standard cells (`make leakage` on run r11's final database, SRAMs at their single-corner 1.03 mW) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (frozen, antenna, levels, faults and record not applicable in this run) |
 
 The sign-off checks drc on a sample of windows (its note: 145 of 722); the rest of the die was not run through the deck.
@@ -97,6 +97,7 @@ Other targets:
 | `make signoff` | the flow to GDS, the views, the sign-off command and the project's own checks |
 | `make early`, `make floorplan-check`, `make vt-mix` | early sign-off, floorplan and scan targets, Vt mix of a database |
 | `make fourstate` | the four-state Icarus run |
+| `make leakage` | leakage of a database by power group at SS, TT and FF, one session a corner (a report) |
 | `make scan-shift`, `make scan-shift-selftest` | shift simulation through all eight chains of the final netlist, and the same on a broken netlist, which must fail |
 | `make clock-report` | clock insertion delay and skew at the slow, fast and typical corners, by register group and at the port registers, judged against the port-register skew and clock-slew budgets |
 | `make floorplan-check-selftest`, `flow-check-selftest`, `clock-report-selftest`, `vt-mix-selftest`, `fourstate-selftest` | each of the project's checks fed bad inputs, which must fail |
