@@ -9,7 +9,7 @@ The ports, the stream formats and the cycle-level behaviour are given in the Sor
 .. note::
 
    The views and the figures in these notes are from run r11 (``make signoff`` from a fresh clone, final database at commit 746bdfe, ``runs/r11_make.rst``) unless a figure names another run.
-   Run r11's sign-off run gives ``SIGNOFF PASS``, and the project's clock report passes at every corner (section Clock); the router's memory stays open as a limit of the build machine (the README's Status).
+   Run r11's ``make signoff``, taken up at commit cff0680 from the finish stage's stamp, gives ``SIGNOFF PASS`` and PASS from every project check in the same run (the clock report at every corner, section Clock, and the scan shift simulation); the router's memory stays open as a limit of the build machine (the README's Status).
 
 Hand-off views
 ==============
@@ -45,9 +45,9 @@ The folder's ``contents.txt`` lists every file and where it came from, and every
    * - ``srsc.v``
      - Scan-inserted netlist of the final layout, a copy of ``6_final.v``
      - the flow
-   * - ``srsc_SS.spef``, ``srsc_TT.spef``, ``srsc_FF.spef``
-     - Parasitics at each corner
-     - copies of the sign-off's extraction
+   * - ``srsc.spef``, or ``srsc_SS.spef``, ``srsc_TT.spef``, ``srsc_FF.spef``
+     - Parasitics for every corner (one extraction; see below)
+     - a copy of the flow's ``6_final.spef``, or with ``VIEWS_SPEF_DIR`` copies of the sign-off's extraction
    * - ``srsc_func_SS.sdc`` and the other five
      - Stand-alone SDC of mode ``func`` and ``shift`` at SS, TT and FF
      - ``write_sdc`` with the budgets resolved, port slacks compared
@@ -277,7 +277,7 @@ Chain k    Flops   ``scan_out[k]`` against ``scan_in[k]`` (run r11)
 ``srsc_scan.txt`` gives the enable's polarity, the shift clock, each chain's ports, length and polarity, and every flop in order from ``scan_in`` with its name in the netlist and whether it holds the inverse of the bit shifted in.
 ``scripts/scan_description.tcl`` traces the chains through the final database, checks that every ``SE`` is driven from ``scan_en`` without inversion, and fails if the order differs from the list that the flow wrote when it stitched the chains.
 On run r11 it found the 8 chains above, 15,274 flops in all, in the stitcher's order (``SCAN PASS 8 chains of 1909 or 1910 flops, scan_en active high, shift at 100 MHz``); with two flops swapped in a copy of that list it failed on chain 0 (run r06).
-The scan shift simulation (``make scan-shift``) passed on run r11's final netlist, 3,852 shift cycles through every chain, every flop in place, once commit 680cedd had given it a model of the SLVT clock gate that the finish stage swaps in (within ``make signoff`` it had stopped on that missing model). Capture is not simulated.
+The scan shift simulation (``make scan-shift``) passed on run r11's final netlist inside ``make signoff`` at commit cff0680, 3,852 shift cycles through every chain, every flop in place (at 746bdfe it had stopped on the SLVT clock gate's missing model, which 680cedd adds). Capture is not simulated.
 
 Power
 =====
@@ -328,7 +328,7 @@ The SoC's own drop down to the feed points adds to that, so the SoC budget must 
 What was not checked
 ====================
 
-- Timing flat with the neighbours. The budgets are the only link, and no neighbour's netlist has been timed with this one.
+- Timing flat with the neighbours. The budgets are the only link, and no neighbour's netlist has been timed with this one. The block's smallest hold margin is +2.2 ps at FF in run r11, beyond the 8 ps hold uncertainty that it already meets; hold at the ports and inside the block can read a few ps worse flat than on the block alone, so the SoC should time hold flat across both edges at FF.
 - The Liberty models against the block's own timing. They are written and read back, but their arcs have not been compared with the flat paths they stand for.
 - The abstract in an SoC tool. No SoC has placed or routed the LEF, and whether SoC cells may abut the outline has not been checked against the kit's rules.
 - The stand-alone SDCs in any tool but OpenROAD.

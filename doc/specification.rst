@@ -492,6 +492,7 @@ The tree builder does three things that we correct after it, in the flow's post-
 * The registers in and around the macro row sit at the ends of the longest branches, about 70 ps later than the mean. An SRAM whose buffer is fed there and comes out more than 25 ps later than the mean moves its buffer one level up the tree, next to the tree buffer that it now shares a net with. A BUFx8 repeater stays next to the macro where the buffer was, because the moved buffer alone drove the wire into the macro's 25 fF clock pin with 343 ps of slew at TT on run r05, and a BUFx4 there still left 72 ps on run r06.
 * It balances a gated branch against the ungated registers only coarsely. On run r06 the delay IDFT's gated registers came 24 ps ahead of the ungated ones at SS, which broke the scan link from ``u_delay_idft.tap_beam[3]`` to ``u_topk.held_tag`` by 24.8 ps of hold. Every gate whose registers are more than 10 ps early gets a delay buffer at its clock input, one per round.
   The model still misses the delay IDFT's branch by about 25 ps: on run r11's routed layout its registers came 24.5 ps ahead of the free ones at SS on extraction, where the tree's estimate had them balanced, and its scan-chain ends stood 29 ps before the mean. The ECO stage therefore measures the gates again on extraction and pads the early ones (section ECO stage).
+
 The sign-off holds clock pins to 60 ps at TT on this kit, and SS reads 1.1 to 1.2 times TT. After the corrections, every clock buffer whose worst sink is over 60 ps at SS takes the next size up, for up to three rounds. On the tree builder's own clusters, 24 of the 15,276 registers were over 55 ps at SS (at most 106 ps) on run r04's placement, and the smaller clusters brought the worst to 80 ps (trials of ``flow/cts_trial.tcl``). Copying slow nets' buffers, one copy for each group of sinks, moved the long wire to the net above and cost setup and hold, so it is not used. On the routed layout of run r06, with the sign-off's extraction, one register clock pin of 15,276 was over the limit at TT, at 84.6 ps.
 
 The port registers come last, since the upsizing moves their leaves too.
@@ -771,7 +772,7 @@ The clock report's self-test takes about 20 minutes, the flow check's about 2, a
      - ``make fourstate-selftest``
    * - Scan shift (``scripts/scan_shift.sh``)
      - The r04 netlist with chain 5 broken and two flops of chain 2 swapped in the list, described in the integration notes (section Scan shift simulation).
-       Those two chains fail and the six others pass
+       Those two chains fail and the six others pass; the same on run r11's final netlist at commit cff0680, with the SLVT clock gate's model (run r11's record, section The make at cff0680)
      - ``make scan-shift-selftest``
 
 The clock report holds the port registers to 30 ps from the mean clock arrival at every corner and every register and SRAM clock pin to 60 ps of slew at TT, and it fails on a miss as it does where it cannot measure.

@@ -41,11 +41,12 @@ r11  2026-12-22  9569aa1 (make, fresh)       global route     not read   not rea
 r11  2026-12-22  9569aa1 (make, fresh)       detailed route   not timed  not timed  not timed  0         0       six passes, 1 h 36 min, 47.6 GB; stopped before ECO
 r11  2026-12-23  723a1ce (make signoff)      ECO routing      -9.3       -0.015     -9.8       -         0       gate pad 40.3 ps; finish stopped on hold
 r11  2026-12-23  746bdfe (make signoff)      GDS, sign-off    +4.6       0          +2.2       0         0       SIGNOFF PASS; clock report passes
+r11  2026-12-23  cff0680 (make signoff)      GDS, sign-off    +4.6       0          +2.2       0         0       from the finish stamp; every check passes
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  ======  ====================================
 
 Run r06 is the first to finish detailed routing and reach a GDS; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the extracted layout.
 The r03 and r04 clock-tree rows are trials whose repair was stopped. Their WNS and TNS are after setup repair, and the r04 hold figure is where hold repair stood when it was stopped.
-The last r11 row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the first layout that passes both the sign-off command and the project's clock report; its ECO row gives the ECO stage's own extraction after its rerouting.
+The last two r11 rows give the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the first layout that passes both the sign-off command and the project's clock report (final database at 746bdfe); the last is the same make taken up at cff0680 from the finish stage's stamp, in which the sign-off and every project check passed together, the figures unchanged. Its ECO row gives the ECO stage's own extraction after its rerouting.
 The last r10 row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the first layout that passes the sign-off command; the r09 and r10 ECO rows give the ECO stage's own extraction after its rerouting.
 The last r08 row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func; the router's and the sign-off's routing check count 0): its only miss is the slew at SS on 8 pins, which the finish stage mends since 2afb117, not yet run in make.
 The r08 ECO rows give the stage's extraction after its repair and rerouting (setup at SS, hold the worst over SS and FF) and the router's own count at its end; the first ECO run, which extracted in the session that it routed, crashed and has no row. The r08 detailed-route row gives the ECO stage's own extraction of the routed layout before its repair (setup at SS on 8 endpoints, hold the worst over SS and FF), which matched the sign-off's figures on r06; its DRC count is the router's own.
@@ -54,7 +55,7 @@ The r05 rows give slack after the repair of their step, from placement parasitic
 Records
 =======
 
-``signoff.csv`` is written by ``signoff run --record`` (run r11, final database at commit 746bdfe): the figures that the next run's record check compares with.
+``signoff.csv`` is written by ``signoff run --record`` (run r11, final database at commit 746bdfe; written again unchanged by the make at cff0680): the figures that the next run's record check compares with.
 
 - `r01_first_synthesis.rst`: the first full-size synthesis, three times the planned cell count, and the area cuts that followed.
 - `r02_ripple_adders.rst`: placed timing 440 ps short, traced to ABC's area-oriented mapping of adders and comparators.
@@ -67,5 +68,5 @@ Records
 - `r08_make.rst`: make from a clean build/ into detailed routing (0 violations at the router's own pass count), the router's memory and why it peaks at 47.6 GB, and the ECO stage's three runs inside make: the extraction that broke the routed wires, a stop on DRT-1231, a reroute of the touched nets that stalled at 1,160 violations while the repair held (+0.8/+5.4 ps), the fourth run, which routed the whole block again to 0 violations (+6.2/+5.4 ps), and the finish and sign-off of that make: SIGNOFF FAIL on the slew of 8 pins alone, with routing, lvs, slack, clocks and drop passing, and a second sign-off run after the finish stage's fix, cut off by a machine stop before its verdict.
 - `r09_make.rst`: ``make signoff`` from a fresh clone at cfe9e5f, with the port registers balanced on both sides in the tree, through the ECO stage in 2 h 23 min on a faster machine (route 42 min, ECO 53 min), cut off by a machine stop before the sign-off's verdict; its tree left 7 unloaded delay buffers, fixed at cf6bb41.
 - `r10_make.rst`: ``make signoff`` from a fresh clone at cf6bb41 to the ECO stage (route 51 min, ECO 69 min, -6.6 ps after the ECO's reroute), the finish stage's setup swaps added at abc8102 and the same make resumed: **SIGNOFF PASS** for level ``srsc``, with the project's clock report failing at SS on the specification's 30 ps port-skew budget (+31.2 ps; the sign-off reads 36.1 ps); the routed picture is ``r10_routed.png``.
-- `r11_make.rst`: ``make signoff`` from a fresh clone at 9569aa1 on a machine about half as fast as r10's, which repeated r10's build to detailed routing (0 violations, 47.6 GB), and resumed in the next session: the ECO stage's clock-gate pad, 40.3 ps at SS where it estimated 19.4 ps, left hold at -9.85 ps at FF and stopped the finish stage at 723a1ce; the finish stage of 746bdfe trims the pad on the extraction, and the run gives **SIGNOFF PASS** for level ``srsc`` with the project's clock report passing at every corner (-21.1 to +16.0 ps at SS); the trials on its routed database, the leakage at SS (1.82 mW), and the routed picture ``r11_routed.png``.
+- `r11_make.rst`: ``make signoff`` from a fresh clone at 9569aa1 on a machine about half as fast as r10's, which repeated r10's build to detailed routing (0 violations, 47.6 GB), and resumed in the next session: the ECO stage's clock-gate pad, 40.3 ps at SS where it estimated 19.4 ps, left hold at -9.85 ps at FF and stopped the finish stage at 723a1ce; the finish stage of 746bdfe trims the pad on the extraction, and the run gives **SIGNOFF PASS** for level ``srsc`` with the project's clock report passing at every corner (-21.1 to +16.0 ps at SS); taken up again at cff0680 from the finish stage's stamp, the same make gave the sign-off and every project check PASS together, in 1 h 36 min; the trials on its routed database, the leakage at SS (1.82 mW on the routed database, 1.84 mW on the final one), and the routed picture ``r11_routed.png``.
 - `r05_routed.rst`: the first full pass, from r04's placement: SRAM clocks and clock gates balanced after the tree, hold repair converging, global routing without overflow, and detailed routing stopped after its first pass with 41,696 violations, most on M2.

@@ -6,6 +6,7 @@ Run r11 is ``make eco`` on a fresh ``git clone`` of commit 9569aa1 with an empty
 It was meant to run on through the ECO stage, and then to take up commit f219c2e (the finish stage's port-leaf swaps, and the clock report's port groups) for the finish stage, the views, the sign-off and the project's checks.
 This machine ran every stage about twice as slowly as run r10's, so the make was stopped after the route stage, before the ECO stage, which could not have ended within the session; the route stage's content-keyed stamp is left in ``build/`` for the next make to take up.
 The next session found the machine and ``build/`` in place, and ``make signoff`` in the same clone took over from that stamp and ran to the end (section The make resumed): **SIGNOFF PASS** for level ``srsc`` on the final database at commit 746bdfe, with the project's clock report passing at every corner.
+Its scan shift simulation failed inside that make on a missing cell model; in a third session the same make, at commit cff0680, took over from the finish stage's stamp and gave the sign-off and every project check PASS together (section The make at cff0680).
 The machine has no swap; a 24 GB swap file was added by hand before the run (``dr_memory``), and a memory sampler logged the machine's used memory and swap every 10 s (``free -m``).
 
 Stages
@@ -348,10 +349,78 @@ Release bars
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS srsc: 30 passed; not applicable: frozen, antenna, levels, faults
 
+The make at cff0680: the sign-off and every project check together
+====================================================================
+
+The next session (2026-12-23, from 07:39) found the machine, the clone and ``build/`` in place.
+The clone was fast-forwarded to commit cff0680 (680cedd's SLVT clock-gate model for the scan shift simulation, and records), and ``SIGNOFF_CORES=12 SIGNOFF_RECORD=1 make signoff`` ran in it under ``/usr/bin/time -v``.
+No input of the flow's stages had changed since 746bdfe, so every stage up to the finish stage was taken from its content-keyed stamp and the final database is 746bdfe's:
+
+::
+
+    flow: synth is up to date
+    ...
+    flow: eco is up to date
+    flow: finish is up to date
+
+========================  ============  ==============================================================================
+Step                      Wall time     Result
+========================  ============  ==============================================================================
+flow                      1 s           every stage up to date
+views                     18 min 3 s    every view's own check passed; both Liberty models byte-identical to ``views/``
+``signoff run -j 12``     66 min 42 s   ``SIGNOFF PASS srsc: 29 passed`` (the tool's own time 3,998 s for routing, its last group)
+fourstate                 43 s          ``FOURSTATE PASS``
+vt_mix                    9 s           ``VT MIX PASS: SLVT 2.0% of 182179 cells, at most 35.0%``
+floorplan                 23 s          ``FLOORPLAN CHECK PASS``
+scan_shift                17 s          ``SCAN PASS: 8 chains, 3852 shift cycles``; Verilator's build of these sources was kept from the run at 680cedd
+clock                     9 min 45 s    ``CLOCK PASS`` at SS, FF and TT
+Total                     1 h 36 min    largest process 18.6 GB (``/usr/bin/time``)
+========================  ============  ==============================================================================
+
+The end of ``scripts/signoff.sh``'s output:
+
+::
+
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    ...
+    PASS  routing      5 of 5 items passed, 3998 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS srsc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    signoff: PASS flow
+    signoff: PASS views
+    signoff: PASS command
+    signoff: PASS fourstate
+    signoff: PASS vt_mix
+    signoff: PASS floorplan
+    signoff: PASS scan_shift
+    signoff: PASS clock
+    SIGNOFF PASS srsc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every figure of the sign-off equals the run at 746bdfe's: the ``--record`` left ``runs/signoff.csv`` byte for byte as committed (setup +4.577 ps at SS, hold +2.181 ps at FF, power 97.717 mW), and the clock report read the same lines (port registers -21.1 to +16.0 ps at SS, -12.0 to +13.4 ps at FF, -8.2 to +8.6 ps at TT; clock-pin slew at TT 51.1 ps at the flops and 31.0 ps at the SRAMs).
+The views step wrote ``srsc_SS.lib`` and ``srsc_FF.lib`` identical to the committed ``views/`` models, so this ``rebuilt`` check compares models built in two separate runs of ``make views`` on the same database.
+
+Scan shift self-test at cff0680
+-------------------------------
+
+``make scan-shift-selftest`` on the same final netlist and chain list, from a checkout of cff0680 with its own ``build/``, at lower priority beside the views step, took 7 min 16 s (419 s of Verilator build):
+
+::
+
+    SCAN chain 2: length 1909, inverting, FAIL: 2 flops out of place, the first at position 500
+    SCAN chain 5: length 1909, inverting, FAIL: 964 wrong and 0 unknown of 1943 bits, the sequence comes back after 1908 cycles, not inverted, 909 flops out of place
+    SCAN FAIL: 2 of 8 chains
+    SCAN SELFTEST PASS: the skip break of chain 5 at 1000 and the swap in chain 2 at 500 were caught, and nothing else failed
+
+So the simulation with the SLVT clock gate's model still fails on a broken chain and a swapped list.
+
 What r11 leaves
 ===============
 
 - The ECO stage estimates its clock-gate pad before routing and misses by about half (19.4 against 40.3 ps at SS), and repairs hold against that estimate; the finish stage's trim mends it on the extraction, with hold at FF left at +2.18 ps. A pad sized on the extraction before the ECO's repair would address the cause; it is not done, since it changes the ECO stage and its 1 h 38 min here.
 - The finish stage's port leaves and gate swap cost hold at FF: the margin left there (+2.2 ps) is the smallest of the run.
 - The router's memory: up to 5,266 MB of the hand-made swap file in the ECO stage (``dr_memory``).
-- On this machine ``make signoff`` from a clean checkout takes about 7 h 20 min (3 h 36 min through routing, 1 h 38 min for the ECO stage, 2 h 7 min after it).
+- On this machine ``make signoff`` from a clean checkout takes about 7 h 20 min (3 h 36 min through routing, 1 h 38 min for the ECO stage, 2 h 7 min after it); from the finish stage's stamp, 1 h 36 min.

@@ -10,14 +10,24 @@ Run r11's final layout, drawn from its GDS with the signal layers M2 to M7 (`flo
 
 ## Status
 
-**Run r11 gives `SIGNOFF PASS` for level `srsc`, and the block meets every figure of its specification in that run, the port-register clock skew at SS included.**
-Run r11 is `make signoff` from a fresh clone with an empty `build/` (`runs/r11_make.rst`): synthesis to detailed routing ran at commit 9569aa1 on 2026-12-22, and the same make, fast-forwarded in the same clone, took over from the route stage's content-keyed stamp on 2026-12-23: the ECO stage at 723a1ce, whose finish stage stopped on hold (-9.85 ps at FF), then the finish stage, the views, `signoff run -j 12 --record` and the project's checks at commit 746bdfe, whose finish stage trims the ECO stage's clock-gate pad on the extraction.
-The Liberty models of that run's `make views` replaced the committed ones (commit f9a6bee) after the views step and before the sign-off command read them, so its `rebuilt` check compares the run's models with themselves; r10's differed by up to 3%.
+**Run r11 gives `SIGNOFF PASS` for level `srsc` and PASS from every project check in one `make signoff`, and the block meets every figure of its specification in that run.**
+Run r11 is `make signoff` from a fresh clone with an empty `build/` (`runs/r11_make.rst`), resumed from its content-keyed stamps across three sessions on one machine: synthesis to detailed routing at commit 9569aa1 on 2026-12-22; the ECO stage at 723a1ce, whose finish stage stopped on hold (-9.85 ps at FF), then the finish stage at commit 746bdfe, which trims the ECO stage's clock-gate pad on the extraction, with the views, `signoff run -j 12 --record` and the project's checks, whose scan shift simulation stopped on a missing cell model; and at commit cff0680, where the same make took over from the finish stage's stamp and ran the views, the sign-off and every project check again, all passing together in 1 h 36 min:
+
+    signoff: PASS flow
+    signoff: PASS views
+    signoff: PASS command
+    signoff: PASS fourstate
+    signoff: PASS vt_mix
+    signoff: PASS floorplan
+    signoff: PASS scan_shift
+    signoff: PASS clock
+    SIGNOFF PASS srsc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The final database is 746bdfe's (no input of the flow changed after it). The views step of cff0680's make rebuilt both Liberty models byte for byte as committed in `views/`, and its `--record` left `runs/signoff.csv` unchanged.
 Every figure below is from that run, final database at commit 746bdfe, unless a row names another run.
 
-Closed in run r11: setup and hold at every corner in both modes, routing to 0 violations at the router's own pass count, drc, lvs, the electrical limits, the clock-pin slew, the port-register skew at every corner (the sign-off and the project's clock report), static drop with a margin under 2%, the size, the outline goal, the bench, coverage, mutants, equivalence, the four-state run, the Vt mix, and the floorplan and scan check; `runs/signoff.csv` is written from it.
-The project's scan shift simulation stopped in that run on the SLVT clock gate that its finish stage had swapped in, for which the simulation had no model (Verilator MODMISSING); commit 680cedd adds the model, and the simulation, run again on the same final netlist, passed (`SCAN PASS: 8 chains, 3852 shift cycles`; `runs/r11_make.rst`, section Project checks).
-Open, with its figure in `signoff/pending`:
+Closed in run r11: setup and hold at every corner in both modes, routing to 0 violations at the router's own pass count, drc, lvs, the electrical limits, the clock-pin slew, the port-register skew at every corner (the sign-off and the project's clock report), static drop with a margin under 2%, the size, the outline goal, the bench, coverage, mutants, equivalence, the four-state run, the Vt mix, the floorplan and scan check, and the scan shift simulation through all 8 chains; `runs/signoff.csv` is written from it.
+Open, with its figure in `signoff/pending`; it concerns the build machine, not the block's figures, and the sign-off does not count it (a row whose key is not the sign-off's):
 
 | Pending row | Figure |
 |---|---|
@@ -39,11 +49,11 @@ Open, with its figure in `signoff/pending`:
 | Cells | about 165,000 as placed; at most 495,000 after synthesis, buffers and ties aside | 160,253 after synthesis (the size check passes), 182,179 placed |
 | Coverage | 90% of lines and branches | 100% of lines and branches, 34 unreachable case items left out with reasons |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 |
-| Scan | 8 balanced chains, every flop but the synchronizer's two | 8 chains of 1,909 or 1,910 flops, 15,274 of 15,276 flops (`make views`' scan description and the floorplan check); shift simulation passes on the final netlist (3,852 shift cycles, every flop in place), run again at commit 680cedd with the SLVT clock gate's model |
+| Scan | 8 balanced chains, every flop but the synchronizer's two | 8 chains of 1,909 or 1,910 flops, 15,274 of 15,276 flops (`make views`' scan description and the floorplan check); shift simulation passes on the final netlist inside `make signoff` at cff0680 (3,852 shift cycles, every flop in place) |
 | DRC, LVS, routing | clean | drc: 258 rules on 145 of the die's 722 windows, 0 violations; lvs: 0 shorts, 0 of 183,002 nets open; routing: 0 violations, 0 of 183,000 signal nets open |
 | Electrical | the library's limits | 0 pins over at every corner; worst slew 297.9 ps against 320 ps at SS |
 | Power | (workload at the signed-off period) | 97.7 mW at TT on the workload, 1.13 mW of it leakage and 9.0 mW the clock network, each SRAM at 3 mW; leakage at SS 1.84 mW, 0.81 mW of it the standard cells (`make leakage` on run r11's final database, SRAMs at their single-corner 1.03 mW) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (frozen, antenna, levels, faults and record not applicable in this run) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (frozen, antenna, levels, faults and record not applicable in this run), with every project check passing in the same make at cff0680 |
 
 The sign-off checks drc on a sample of windows (its note: 145 of 722); the rest of the die was not run through the deck.
 Paths that touch the SRAMs are estimates, since their timing views are typical only (the sign-off's note).
@@ -51,13 +61,17 @@ The planned size was corrected at the RTL freeze: the first estimate was 52,000 
 
 ## Release 1.0
 
-Release 1.0 is not made yet.
-Run r11 gives the figures that it would carry, but its scan shift simulation failed inside that make (on the missing model of the SLVT clock gate, added at 680cedd) and passed only when run again by itself, so the release waits for one `make signoff` in which the sign-off and every project check pass together, at 680cedd or later; with run r11's `build/`, that make takes over from the finish stage's stamp and runs the views, the sign-off and the checks again (about 2 h on r11's machine).
-`signoff run signoff/srsc.toml --release -j 12` on run r11's results, from a clone at commit 84479c4 (run r11's models and `runs/signoff.csv` committed), gave `SIGNOFF PASS srsc: 30 passed; not applicable: frozen, antenna, levels, faults`, `rebuilt` (2 of 2) and `record` (21 of 21) among them, in 77 min; the sign-off does not count the project's own rows.
-The open `dr_memory` row concerns the build machine, not the block's figures, and stays a known limitation of the release.
-What it is to hand over is built and checked: `make signoff` builds every view of issue 10 from the final database into `build/flow/results/asap7/srsc/base/views` (`make views` alone on an existing final database), and run r11's views all passed their own checks (`doc/integration.rst`, section Hand-off views).
-The timing models that it hands over are committed as `views/srsc_SS.lib` and `views/srsc_FF.lib` from run r11 and named under `[[rebuilt]]`, so every later sign-off run compares its own models with them.
-Known limitations: the router's memory above, SRAMs without layout (the platform's `fakeram_256x128` has none) and with typical-only timing views, and what `doc/integration.rst` lists under What was not checked.
+Release 1.0 is the commit that adds this section: its README, runs table and integration notes carry run r11's figures, and `views/` holds the Liberty models that run built. The commit after it names the release commit's hash and records the verdict of `signoff run signoff/srsc.toml --release` on it.
+
+- Run: r11, `make signoff` from a fresh clone, final database at commit 746bdfe, taken up at commit cff0680 from the finish stage's stamp (`runs/r11_make.rst`, section The make at cff0680): `SIGNOFF PASS srsc: 29 passed`, and PASS from flow, views, command, fourstate, vt_mix, floorplan, scan_shift and clock.
+- Release bars before this section: `signoff run --release -j 12` on run r11's results from a clone at commit 84479c4 gave `SIGNOFF PASS srsc: 30 passed` (`rebuilt` 2 of 2, `record` 21 of 21); the sign-off does not count the project's own rows.
+- Views: `make signoff` builds them from the final database, and `make views` alone on an existing one, into `build/flow/results/asap7/srsc/base/views`: `srsc.gds`, `srsc.lef`, `srsc_SS.lib` and `srsc_FF.lib` (committed as `views/srsc_SS.lib` and `views/srsc_FF.lib`, named under `[[rebuilt]]`), `srsc.v` (scan-inserted netlist), `srsc.spef` (the flow's extraction; the kit has one set of extraction rules, so one file serves every corner; with `VIEWS_SPEF_DIR`, `srsc_SS.spef`, `srsc_TT.spef` and `srsc_FF.spef` from the sign-off's extraction), the stand-alone SDCs `srsc_func_{SS,TT,FF}.sdc` and `srsc_shift_{SS,TT,FF}.sdc`, `srsc_pins.csv` (compared with the committed `doc/pin_order.csv`) and `srsc_scan.txt`; each view's own check passed in run r11 (`doc/integration.rst`, section Hand-off views).
+- Known limitations:
+  - `dr_memory`: detailed routing in the route and ECO stages peaks at about 47.8 GB, so `make signoff` needs a machine with more than 48 GB or a swap file.
+  - The SRAMs are the platform's `fakeram_256x128`: no layout (empty cells in the GDS) and typical-only timing views, so paths that touch them are estimates.
+  - The sign-off's drc ran the deck on 145 of the die's 722 windows.
+  - Hold at FF has the smallest margin, +2.2 ps beyond the 8 ps hold uncertainty; the SoC should time hold flat across both edges.
+  - What `doc/integration.rst` lists under What was not checked: flat timing with the neighbours, the models against flat paths, the abstract in an SoC tool, the SDCs in other tools, the scan description in ATPG and capture simulation, the SRAMs' leakage at SS and the SoC grid's drop.
 
 ## RTL freeze
 
