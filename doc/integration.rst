@@ -8,6 +8,7 @@ The ports, the stream formats and the cycle-level behaviour are given in the Sor
 
 .. note::
 
+   These notes are those of release 1.0 (commit d1f410d; its ``signoff run --release`` gives ``SIGNOFF PASS``, the README's section Release 1.0).
    The views and the figures in these notes are from run r11 (``make signoff`` from a fresh clone, final database at commit 746bdfe, ``runs/r11_make.rst``) unless a figure names another run.
    Run r11's ``make signoff``, taken up at commit cff0680 from the finish stage's stamp, gives ``SIGNOFF PASS`` and PASS from every project check in the same run (the clock report at every corner, section Clock, and the scan shift simulation); the router's memory stays open as a limit of the build machine (the README's Status).
 

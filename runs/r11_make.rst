@@ -349,6 +349,19 @@ Release bars
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS srsc: 30 passed; not applicable: frozen, antenna, levels, faults
 
+The release bars were run again after the make at cff0680 (next section), from a clone at commit d1f410d, release 1.0, whose README, runs table and integration notes carry that make's results (its ``build/`` linked to this run's, output folder ``build/signoff/release_d1f410d``), beside a rehearsal of CI at lower priority, from 09:22 to 10:29 on 2026-12-23:
+
+::
+
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  ir           2 of 2 items passed, 3547 s
+    PASS  routing      5 of 5 items passed, 3971 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS srsc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``/usr/bin/time``: 1 h 6 min 43 s, 18.3 GB at most in one process.
+
 The make at cff0680: the sign-off and every project check together
 ====================================================================
 

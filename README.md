@@ -61,10 +61,11 @@ The planned size was corrected at the RTL freeze: the first estimate was 52,000 
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section: its README, runs table and integration notes carry run r11's figures, and `views/` holds the Liberty models that run built. The commit after it names the release commit's hash and records the verdict of `signoff run signoff/srsc.toml --release` on it.
+**Release 1.0 is commit d1f410d** (tag `v1.0`): its README, runs table and integration notes carry run r11's figures, and `views/` holds the Liberty models that run built.
 
+- Sign-off verdict: `signoff run signoff/srsc.toml --release -j 12` on run r11's results, from a clone at d1f410d with its own output folder, gave `SIGNOFF PASS srsc: 30 passed; not applicable: frozen, antenna, levels, faults`, with `rebuilt` 2 of 2 and `record` 21 of 21, in 1 h 6 min 43 s (`runs/r11_make.rst`, section Release bars).
 - Run: r11, `make signoff` from a fresh clone, final database at commit 746bdfe, taken up at commit cff0680 from the finish stage's stamp (`runs/r11_make.rst`, section The make at cff0680): `SIGNOFF PASS srsc: 29 passed`, and PASS from flow, views, command, fourstate, vt_mix, floorplan, scan_shift and clock.
-- Release bars before this section: `signoff run --release -j 12` on run r11's results from a clone at commit 84479c4 gave `SIGNOFF PASS srsc: 30 passed` (`rebuilt` 2 of 2, `record` 21 of 21); the sign-off does not count the project's own rows.
+- An earlier `--release` run on the same results, from a clone at commit 84479c4, gave the same verdict; the sign-off does not count the project's own rows.
 - Views: `make signoff` builds them from the final database, and `make views` alone on an existing one, into `build/flow/results/asap7/srsc/base/views`: `srsc.gds`, `srsc.lef`, `srsc_SS.lib` and `srsc_FF.lib` (committed as `views/srsc_SS.lib` and `views/srsc_FF.lib`, named under `[[rebuilt]]`), `srsc.v` (scan-inserted netlist), `srsc.spef` (the flow's extraction; the kit has one set of extraction rules, so one file serves every corner; with `VIEWS_SPEF_DIR`, `srsc_SS.spef`, `srsc_TT.spef` and `srsc_FF.spef` from the sign-off's extraction), the stand-alone SDCs `srsc_func_{SS,TT,FF}.sdc` and `srsc_shift_{SS,TT,FF}.sdc`, `srsc_pins.csv` (compared with the committed `doc/pin_order.csv`) and `srsc_scan.txt`; each view's own check passed in run r11 (`doc/integration.rst`, section Hand-off views).
 - Known limitations:
   - `dr_memory`: detailed routing in the route and ECO stages peaks at about 47.8 GB, so `make signoff` needs a machine with more than 48 GB or a swap file.
@@ -92,7 +93,7 @@ It runs the model self-test, checks that the committed cases match the generator
 Independent checks run side by side, and each step prints its start, end and seconds.
 CI's own run of the landing at commit 9569aa1 passed in 661 s (11 min 1 s), within the 20-minute aim; its machine's load is not known here.
 Rehearsals of `.ci/run` on clean clones with an empty HOME on run r11's machine, about half as fast as r10's, gave `8 passed, 0 failed` in 28 min 30 s (1,710 s) at commit f219c2e beside that run's global placement and placement, and in 22 min 28 s (1,348 s) at commit 0041db7 beside a trial of the ECO stage; the aim is not met on that machine under load.
-At commit f9a6bee, at lower priority beside run r11's `signoff run` at 12 jobs, it gave `8 passed, 0 failed` in 37 min 34 s (2,254 s).
+At commit f9a6bee, at lower priority beside run r11's `signoff run` at 12 jobs, it gave `8 passed, 0 failed` in 37 min 34 s (2,254 s). At commit d1f410d, at lower priority beside the release run's `signoff run --release` at 12 jobs, it gave `8 passed, 0 failed` in 37 min 19 s (2,239 s), of which the flow step took 34 min 7 s.
 At commit b0bdb36, with nothing else running there, it gave `8 passed, 0 failed` in 27 min 0 s (1,620 s), of which the flow step (synthesis, floorplan and global placement of the full block) took 23 min 18 s alone, so on a machine of that speed synthesis and global placement by themselves exceed the 20-minute aim.
 A rehearsal of `.ci/run` at commit 232fdd2 on a clean clone with an empty HOME gave `8 passed, 0 failed` in 18 min 54 s (1,134 s) beside run r10's `signoff run` at 12 jobs: the flow step took 17 min 24 s of it, synthesis to global placement, while the bench, coverage and mutants (5 min 38 s) ran beside it.
 Earlier rehearsals on a machine about half as fast were over the aim: 28 min 29 s at 2afb117 beside the finish stage of a `make signoff` (28 min 39 s at 36afd11 beside an ECO routing run, 32 min 49 s at 36aac85, 39 min 21 s before the steps ran side by side). The flow step takes most of the time: synthesis, floorplan and global placement took 29 min 24 s in the 2afb117 rehearsal and 19 min 1 s in run r08 on an otherwise idle machine of that kind; the early sign-off after them takes 1.5 to 3.5 min.
