@@ -8,6 +8,9 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# Detailed routing pass by pass, at the route stage's worker size
+source [file join [file dirname [file normalize [info script]]] route_passes.tcl]
+
 # Extracted parasitics, read at each corner. The extraction runs in a process
 # of its own (flow/eco_extract.tcl says why), on the database as routed and
 # again on the one that this stage writes.

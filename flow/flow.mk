@@ -42,8 +42,8 @@ FLOW_GLOBAL_INPUTS     = flow/place.mk flow/scan_stitch.tcl
 FLOW_PLACE_INPUTS      = flow/place.mk flow/place_repair.tcl
 FLOW_CTS_INPUTS        = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/srsc_flow.sdc
 FLOW_GRT_INPUTS        = flow/route.mk flow/grt_pre.tcl
-FLOW_ROUTE_INPUTS      = flow/route.mk
-FLOW_ECO_INPUTS        = flow/eco.tcl flow/eco_extract.tcl constraints/srsc_flow.sdc
+FLOW_ROUTE_INPUTS      = flow/route.mk flow/route_passes.tcl
+FLOW_ECO_INPUTS        = flow/eco.tcl flow/eco_extract.tcl flow/route_passes.tcl constraints/srsc_flow.sdc
 FLOW_FINISH_INPUTS     = flow/route.mk flow/layer_rc.tcl flow/finish_vt.tcl
 
 # $(1) stage, $(2) stage before, $(3) input files, $(4) ORFS steps, $(5) cells not to use,
@@ -78,7 +78,10 @@ $(eval $(call flow_stage,grt,cts,$(FLOW_GRT_INPUTS),do-grt,$(FLOW_DONT_USE)))
 # 7 x 7 global-routing cells of 0.57 um plus a 2 um margin, and on this die a
 # phase is about 1,100 workers, so a batch holds some 40 MB a worker and the
 # peak follows the densest batch, not the thread count: 47.6 GB at 14 threads
-# (r05), 47.8 GB at 12 (r06), 47.6 GB at 12 (r08).
+# (r05), 47.8 GB at 12 (r06), 47.6 GB at 12 (r08). The route and ECO stages
+# therefore route pass by pass (flow/route_passes.tcl), with workers of 14 x 14
+# cells in the three passes that route every net: a phase is then about 280
+# workers, one batch of about 41,000 um2 of worker area against 65,000.
 # glibc's malloc also kept the freed workers' memory after each batch, so the
 # process stayed near its peak for the rest of the stage; with jemalloc
 # (Debian's libjemalloc2) preloaded it falls back to about 5 GB after every
@@ -92,7 +95,7 @@ FLOW_ROUTE_THREADS = NUM_CORES=12
 flow-jemalloc:
 	@test -f $(FLOW_JEMALLOC) || { echo "flow: $(FLOW_JEMALLOC) is missing (Debian package libjemalloc2); detailed routing and the ECO stage preload it"; exit 1; }
 route eco: flow-jemalloc
-$(eval $(call flow_stage,route,grt,$(FLOW_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(FLOW_MALLOC) $(FLOW_ROUTE_THREADS),$(FLOW_DONT_USE),$(FLOW_ROUTE_THREADS)))
+$(eval $(call flow_stage,route,grt,$(FLOW_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_passes.tcl $(FLOW_MALLOC) $(FLOW_ROUTE_THREADS),$(FLOW_DONT_USE),$(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stage,eco,route,$(FLOW_ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(FLOW_MALLOC) $(FLOW_ROUTE_THREADS),$(FLOW_DONT_USE),$(FLOW_ROUTE_THREADS)))
 # The finish stage mends the last slew misses by Vt swaps after the fill step's
 # copy of the ECO's database (flow/finish_vt.tcl), before the final report.
