@@ -10,6 +10,7 @@ The ports, the stream formats and the cycle-level behaviour are given in the Sor
 
    These notes are those of release 1.0 (commit d1f410d; its ``signoff run --release`` gives ``SIGNOFF PASS``, the README's section Release 1.0).
    The views and the figures in these notes are from run r11 (``make signoff`` from a fresh clone, final database at commit 746bdfe, ``runs/r11_make.rst``) unless a figure names another run.
+   After the release, main's route and ECO stages route pass by pass (commit c29c372), and ``views/`` holds the Liberty models of run r12's final database (commit 4b001ec, ``runs/r12_make.rst``), which passes the same sign-off and project checks. These notes were not derived again on run r12: its sign-off figures beside run r11's are in ``runs/r12_make.rst`` (section The sign-off), among them hold at FF +1.65 ps (r11: +2.18 ps), hold at SS +2.63 ps and the port-register skew at SS 20.7 ps; the insertion delays, reference register, port slacks and leakage below are run r11's.
    Run r11's ``make signoff``, taken up at commit cff0680 from the finish stage's stamp, gives ``SIGNOFF PASS`` and PASS from every project check in the same run (the clock report at every corner, section Clock, and the scan shift simulation); the router's memory stays open as a limit of the build machine (the README's Status).
 
 Hand-off views
@@ -329,7 +330,7 @@ The SoC's own drop down to the feed points adds to that, so the SoC budget must 
 What was not checked
 ====================
 
-- Timing flat with the neighbours. The budgets are the only link, and no neighbour's netlist has been timed with this one. The block's smallest hold margin is +2.2 ps at FF in run r11, beyond the 8 ps hold uncertainty that it already meets; hold at the ports and inside the block can read a few ps worse flat than on the block alone, so the SoC should time hold flat across both edges at FF.
+- Timing flat with the neighbours. The budgets are the only link, and no neighbour's netlist has been timed with this one. The block's smallest hold margin is +2.2 ps at FF in run r11 (+1.65 ps in run r12), beyond the 8 ps hold uncertainty that it already meets; hold at the ports and inside the block can read a few ps worse flat than on the block alone, so the SoC should time hold flat across both edges at FF.
 - The Liberty models against the block's own timing. They are written and read back, but their arcs have not been compared with the flat paths they stand for.
 - The abstract in an SoC tool. No SoC has placed or routed the LEF, and whether SoC cells may abut the outline has not been checked against the kit's rules.
 - The stand-alone SDCs in any tool but OpenROAD.

@@ -520,8 +520,11 @@ The route and ECO stages run the router at 12 threads; every other stage runs at
 
 The router's memory sets what machine the flow needs.
 It splits each pass into four checkerboard phases and each phase into batches of at most 1,024 workers, a figure fixed in the router, and each worker keeps its data until its whole batch has routed.
-A worker covers 7 by 7 global-routing cells of 0.57 µm and a 2 µm margin, about 1,100 workers make a phase on this die, and a full batch of them held up to 43 GB above the router's 4.5 GB of design data in run r08 (peak 47.6 GB, at 12 threads), so the peak follows the die and its densest batch rather than the thread count (47.6 GB at 14 threads in run r05, 47.8 GB at 12 in run r06).
-That is at the memory of the 48 GB build machine, which therefore needs swap for the route and ECO stages until the peak is brought down; item ``dr_memory`` in ``signoff/pending`` holds it open. Trials with 3 threads and with global-routing cells of half the step (run r08) did not bring it clearly down, and the half step doubled the first pass's time.
+At the router's own worker size, 7 by 7 global-routing cells of 0.57 µm with a 2 µm margin (8 by 8 µm), about 1,100 workers make a phase on this die, a batch holds about 65,000 µm² of worker area, and a full batch held up to 43 GB above the router's 4.5 GB of design data in run r08; the peak followed the die and its densest batch rather than the thread count (47.6 GB at 14 threads in run r05, 47.8 GB at 12 in runs r06 to r11), the whole of the 48 GB build machine.
+Trials with 3 threads and with global-routing cells of half the step (run r08) did not bring it clearly down, and the half step doubled the first pass's time.
+The route and ECO stages therefore route pass by pass (``flow/route_passes.tcl``, in place of the command ``detailed_route``): the three passes that rip up and route every net use workers of 14 by 14 cells (12 by 12 µm), so that a phase is about 280 workers, one batch of about 41,000 µm²; the passes after them repair around violations at the router's own size, costs and ripup modes, and routing stops at the first pass with no violation.
+The router's own run also widens a repair pass's workers where it found congestion; that is internal to it and not done pass by pass.
+In run r12 (12 threads, the machine's swap turned off) the route stage's router peaked at 28.0 GB (25,268 violations after the first pass against run r11's 33,829, 0 after six passes, 85 min of routing against 95) and the ECO stage's process at 32.6 GB by the router's line (33.4 GB by ``/usr/bin/time``), about 8 GB of it the stage's design and timing data (47.8 GB in run r11), with 0 violations after seven passes.
 The flow preloads the allocator jemalloc in the route and ECO stages, which gives each batch's memory back when the batch ends (about 5 GB between batches, where glibc's allocator held the peak for the rest of the stage); it does not lower the peak itself.
 
 ECO stage

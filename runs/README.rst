@@ -42,10 +42,14 @@ r11  2026-12-22  9569aa1 (make, fresh)       detailed route   not timed  not tim
 r11  2026-12-23  723a1ce (make signoff)      ECO routing      -9.3       -0.015     -9.8       -         0       gate pad 40.3 ps; finish stopped on hold
 r11  2026-12-23  746bdfe (make signoff)      GDS, sign-off    +4.6       0          +2.2       0         0       SIGNOFF PASS; clock report passes
 r11  2026-12-23  cff0680 (make signoff)      GDS, sign-off    +4.6       0          +2.2       0         0       from the finish stamp; every check passes
+r12  2026-12-23  c29c372 (make)              detailed route   not timed  not timed  not timed  0         0       pass by pass, six passes, 1 h 25 min, 28.0 GB
+r12  2026-12-23  c29c372 (make)              ECO routing      +4.7       0          -10.3      -         0       whole block rerouted, seven passes, 32.6 GB
+r12  2026-12-23  4b001ec (make signoff)      GDS, sign-off    +4.7       0          +1.7       0         0       SIGNOFF PASS; every check passes; no swap
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  ======  ====================================
 
 Run r06 is the first to finish detailed routing and reach a GDS; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the extracted layout.
 The r03 and r04 clock-tree rows are trials whose repair was stopped. Their WNS and TNS are after setup repair, and the r04 hold figure is where hold repair stood when it was stopped.
+The r12 rows are the route and ECO stages routed pass by pass (``flow/route_passes.tcl``) from r11's globally routed stamp, the machine's swap off; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func), and its ECO row the ECO stage's own extraction after its rerouting, before the finish stage's hold mending.
 The last two r11 rows give the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the first layout that passes both the sign-off command and the project's clock report (final database at 746bdfe); the last is the same make taken up at cff0680 from the finish stage's stamp, in which the sign-off and every project check passed together, the figures unchanged. Its ECO row gives the ECO stage's own extraction after its rerouting.
 The last r10 row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the first layout that passes the sign-off command; the r09 and r10 ECO rows give the ECO stage's own extraction after its rerouting.
 The last r08 row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func; the router's and the sign-off's routing check count 0): its only miss is the slew at SS on 8 pins, which the finish stage mends since 2afb117, not yet run in make.
@@ -69,4 +73,5 @@ Records
 - `r09_make.rst`: ``make signoff`` from a fresh clone at cfe9e5f, with the port registers balanced on both sides in the tree, through the ECO stage in 2 h 23 min on a faster machine (route 42 min, ECO 53 min), cut off by a machine stop before the sign-off's verdict; its tree left 7 unloaded delay buffers, fixed at cf6bb41.
 - `r10_make.rst`: ``make signoff`` from a fresh clone at cf6bb41 to the ECO stage (route 51 min, ECO 69 min, -6.6 ps after the ECO's reroute), the finish stage's setup swaps added at abc8102 and the same make resumed: **SIGNOFF PASS** for level ``srsc``, with the project's clock report failing at SS on the specification's 30 ps port-skew budget (+31.2 ps; the sign-off reads 36.1 ps); the routed picture is ``r10_routed.png``.
 - `r11_make.rst`: ``make signoff`` from a fresh clone at 9569aa1 on a machine about half as fast as r10's, which repeated r10's build to detailed routing (0 violations, 47.6 GB), and resumed in the next session: the ECO stage's clock-gate pad, 40.3 ps at SS where it estimated 19.4 ps, left hold at -9.85 ps at FF and stopped the finish stage at 723a1ce; the finish stage of 746bdfe trims the pad on the extraction, and the run gives **SIGNOFF PASS** for level ``srsc`` with the project's clock report passing at every corner (-21.1 to +16.0 ps at SS); taken up again at cff0680 from the finish stage's stamp, the same make gave the sign-off and every project check PASS together, in 1 h 36 min; the trials on its routed database, the leakage at SS (1.82 mW on the routed database, 1.84 mW on the final one), and the routed picture ``r11_routed.png``.
+- `r12_make.rst`: trial t14 (the router's first pass at a worker size of 14: 26.6 GB against 47.6 GB), and ``make`` at c29c372 from r11's global-routing stamp with the route and ECO stages routed pass by pass on a machine without swap (route 28.0 GB, ECO 32.6 GB, 0 violations), then ``make signoff`` at 4b001ec: **SIGNOFF PASS** for level ``srsc`` and every project check, with the sign-off's figures beside r11's.
 - `r05_routed.rst`: the first full pass, from r04's placement: SRAM clocks and clock gates balanced after the tree, hold repair converging, global routing without overflow, and detailed routing stopped after its first pass with 41,696 violations, most on M2.

@@ -4,14 +4,16 @@ Sorrel-SRSC is the angle-delay SRS channel compressor of a 5G massive-MIMO baseb
 It takes one user port's channel estimate at a time (32 antenna ports by 64 frequency points, 16-bit I/Q, two samples per beat on a valid-only AXI4-Stream), turns it into 64 beams by a spatial DFT, corner-turns it through two ping-pong sets of four 256x128 SRAMs, transforms every beam into 64 delay taps, and reports the strongest taps of the first 32 delays with the matrix's total power on a second stream.
 It is one flat ASAP7 hard macro clocked at 1.0625 GHz (941 ps at SS), with eight `fakeram_256x128` macros, one matrix per 1,024 cycles and a fixed latency of 1,084 cycles.
 
-![Routed design, run r11](runs/r11_routed.png)
+![Routed design, run r12](runs/r12_routed.png)
 
-Run r11's final layout, drawn from its GDS with the signal layers M2 to M7 (`flow/gds_image.py`): the eight SRAMs in one row across the middle (white, no layout in the platform's model), the spatial DFT in the west behind the input pins, the delay IDFT above and below the SRAM row, power, top-K and output framer in the east before the output pins; clock, reset and scan pins are on the south edge. The placed picture with the units in colour is `runs/r07_placed.png` (run r07; later runs had the same stage inputs up to placement).
+Run r12's final layout, drawn from its GDS with the signal layers M2 to M7 (`flow/gds_image.py`): the eight SRAMs in one row across the middle (white, no layout in the platform's model), the spatial DFT in the west behind the input pins, the delay IDFT above and below the SRAM row, power, top-K and output framer in the east before the output pins; clock, reset and scan pins are on the south edge. The placed picture with the units in colour is `runs/r07_placed.png` (run r07; later runs had the same stage inputs up to placement).
 
 ## Status
 
-**Run r11 gives `SIGNOFF PASS` for level `srsc` and PASS from every project check in one `make signoff`, and the block meets every figure of its specification in that run.**
-Run r11 is `make signoff` from a fresh clone with an empty `build/` (`runs/r11_make.rst`), resumed from its content-keyed stamps across three sessions on one machine: synthesis to detailed routing at commit 9569aa1 on 2026-12-22; the ECO stage at 723a1ce, whose finish stage stopped on hold (-9.85 ps at FF), then the finish stage at commit 746bdfe, which trims the ECO stage's clock-gate pad on the extraction, with the views, `signoff run -j 12 --record` and the project's checks, whose scan shift simulation stopped on a missing cell model; and at commit cff0680, where the same make took over from the finish stage's stamp and ran the views, the sign-off and every project check again, all passing together in 1 h 36 min:
+**Run r12 gives `SIGNOFF PASS` for level `srsc` and PASS from every project check in one `make signoff`, the block meets every figure of its specification in that run, and `signoff/pending` is empty.**
+Run r12 (`runs/r12_make.rst`) is `make` in a fresh clone at commit c29c372, which routes the route and ECO stages pass by pass with larger workers in the passes that route every net (`flow/route_passes.tcl`), on a machine of this kind with its swap turned off.
+Its `build/` held run r11's stages up to global routing, whose inputs are unchanged (run r11 is `make signoff` from a fresh clone with an empty `build/`, `runs/r11_make.rst`); the route, ECO and finish stages ran from the start in 3 h 40 min, with the router at 28.0 GB and the ECO stage at 32.6 GB at most (run r11: 47.6 and 47.8 GB).
+At commit 4b001ec, which commits the Liberty models of its final database, `SIGNOFF_CORES=12 SIGNOFF_RECORD=1 make signoff` in the same clone took over from the finish stage's stamp and ran the views, the sign-off and every project check in 1 h 49 min:
 
     signoff: PASS flow
     signoff: PASS views
@@ -23,43 +25,41 @@ Run r11 is `make signoff` from a fresh clone with an empty `build/` (`runs/r11_m
     signoff: PASS clock
     SIGNOFF PASS srsc: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The final database is 746bdfe's (no input of the flow changed after it). The views step of cff0680's make rebuilt both Liberty models byte for byte as committed in `views/`, and its `--record` left `runs/signoff.csv` unchanged.
-Every figure below is from that run, final database at commit 746bdfe, unless a row names another run.
+The views step rebuilt both Liberty models byte for byte as committed in `views/`, and `runs/signoff.csv` is written from this run.
+Every figure below is from run r12, final database from c29c372's flow, sign-off at 4b001ec, unless a row names another run.
 
-Closed in run r11: setup and hold at every corner in both modes, routing to 0 violations at the router's own pass count, drc, lvs, the electrical limits, the clock-pin slew, the port-register skew at every corner (the sign-off and the project's clock report), static drop with a margin under 2%, the size, the outline goal, the bench, coverage, mutants, equivalence, the four-state run, the Vt mix, the floorplan and scan check, and the scan shift simulation through all 8 chains; `runs/signoff.csv` is written from it.
-Open, with its figure in `signoff/pending`; it concerns the build machine, not the block's figures, and the sign-off does not count it (a row whose key is not the sign-off's):
+Closed in run r12: setup and hold at every corner in both modes, routing to 0 violations, drc, lvs, the electrical limits, the clock-pin slew, the port-register skew at every corner (the sign-off and the project's clock report), static drop with a margin under 2%, the size, the outline goal, the bench, coverage, mutants, equivalence, the four-state run, the Vt mix, the floorplan and scan check, the scan shift simulation through all 8 chains, and the router's memory on a 48 GB machine without swap (formerly `dr_memory`).
+Nothing is open in `signoff/pending`.
 
-| Pending row | Figure |
-|---|---|
-| `dr_memory` | the router peaks at 47.6 GB in the route stage and 47.8 GB in the ECO stage (run r11), the whole of this 48.3 GB machine: r11's ECO stage used up to 5.3 GB of a swap file made by hand, so a machine of this kind without swap does not yet run `make signoff`; five attempts, none enough |
-
-| Target | Specification | Measured (run r11, 746bdfe, unless named) |
+| Target | Specification | Measured (run r12 at 4b001ec, unless named) |
 |---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +4.6 ps at SS in func (+250.6 ps at TT, +306.3 ps at FF); +1.37 ns at SS in shift |
-| Hold | met at every corner, 8 ps uncertainty | +5.5 ps at SS, +7.6 ps at TT, +2.2 ps at FF, in both modes |
+| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +4.7 ps at SS in func (+252.7 ps at TT, +309.8 ps at FF); +1.37 ns at SS in shift |
+| Hold | met at every corner, 8 ps uncertainty | +2.6 ps at SS, +6.5 ps at TT, +1.7 ps at FF, in both modes |
 | Throughput | one matrix per 1,024 cycles, at least 512 per 0.5 ms slot | 1,024 cycles (518.9 per slot at 941 ps) |
 | Latency | fixed, at most 1,120 cycles | 1,084 for every matrix of every run |
 | Corner-turn stalls | 0 | 0 |
 | Outline | 2:1, 46% starting utilization; die at most 69,215 um2 | 372.06 x 186.03 um (69,214 um2), fixed in the floorplan; 50.1% of the core as placed |
 | Pins | input west, output east, clock, reset and scan south | as required, bit 0 southmost; pin order in `doc/pin_order.csv`, which the floorplan check (153 pins in order) and `make views` compare with the database |
 | Routing layers | M1 to M7 | routed on M2 to M7; 0 nets above M7 |
-| Vt mix | SLVT at most 35% of cells | 2.0% of 182,179 cells (`make vt-mix` on the final database) |
-| Clock tree | port registers within 30 ps of the mean; clock slew at most 60 ps at TT | port-register skew 21.1 ps at SS, 8.6 ps at TT, 13.4 ps at FF (sign-off, 136 registers); the project's clock report (138 registers): -21.1 to +16.0 ps at SS, -12.0 to +13.4 ps at FF, -8.2 to +8.6 ps at TT; clock-pin slew at TT 51.1 ps at most over 15,276 register pins, 31.0 ps at the SRAMs |
-| Static IR drop | at most 2% per rail, SRAMs at 3 mW | 1.26% on VSS, 1.19% on VDD, with the SoC's feed every 50 um |
-| Cells | about 165,000 as placed; at most 495,000 after synthesis, buffers and ties aside | 160,253 after synthesis (the size check passes), 182,179 placed |
+| Vt mix | SLVT at most 35% of cells | 2.0% of 182,165 cells (`make vt-mix` on the final database) |
+| Clock tree | port registers within 30 ps of the mean; clock slew at most 60 ps at TT | port-register skew 20.7 ps at SS, 9.0 ps at TT, 14.8 ps at FF (sign-off, 136 registers); the project's clock report (138 registers): -20.7 to +17.4 ps at SS, -11.5 to +14.8 ps at FF, -7.7 to +9.0 ps at TT; clock-pin slew at TT 51.0 ps at most over 15,276 register pins, 31.0 ps at the SRAMs |
+| Static IR drop | at most 2% per rail, SRAMs at 3 mW | 1.25% on VSS, 1.19% on VDD, with the SoC's feed every 50 um |
+| Cells | about 165,000 as placed; at most 495,000 after synthesis, buffers and ties aside | 160,253 after synthesis (the size check passes), 182,165 placed |
 | Coverage | 90% of lines and branches | 100% of lines and branches, 34 unreachable case items left out with reasons |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 |
-| Scan | 8 balanced chains, every flop but the synchronizer's two | 8 chains of 1,909 or 1,910 flops, 15,274 of 15,276 flops (`make views`' scan description and the floorplan check); shift simulation passes on the final netlist inside `make signoff` at cff0680 (3,852 shift cycles, every flop in place) |
-| DRC, LVS, routing | clean | drc: 258 rules on 145 of the die's 722 windows, 0 violations; lvs: 0 shorts, 0 of 183,002 nets open; routing: 0 violations, 0 of 183,000 signal nets open |
-| Electrical | the library's limits | 0 pins over at every corner; worst slew 297.9 ps against 320 ps at SS |
-| Power | (workload at the signed-off period) | 97.7 mW at TT on the workload, 1.13 mW of it leakage and 9.0 mW the clock network, each SRAM at 3 mW; leakage at SS 1.84 mW, 0.81 mW of it the standard cells (`make leakage` on run r11's final database, SRAMs at their single-corner 1.03 mW) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (frozen, antenna, levels, faults and record not applicable in this run), with every project check passing in the same make at cff0680 |
+| Scan | 8 balanced chains, every flop but the synchronizer's two | 8 chains of 1,909 or 1,910 flops, 15,274 of 15,276 flops (`make views`' scan description and the floorplan check); shift simulation passes on the final netlist inside `make signoff` at 4b001ec (3,852 shift cycles, every flop in place) |
+| DRC, LVS, routing | clean | drc: 258 rules on 145 of the die's 722 windows, 0 violations; lvs: 0 shorts, 0 of 182,988 nets open; routing: 0 violations, 0 of 182,986 signal nets open |
+| Electrical | the library's limits | 0 pins over at every corner; worst slew 291.7 ps against 320 ps at SS |
+| Power | (workload at the signed-off period) | 97.7 mW at TT on the workload, 1.13 mW of it leakage and 9.0 mW the clock network, each SRAM at 3 mW; leakage at SS 1.84 mW, 0.81 mW of it the standard cells (`make leakage` on run r11's final database, SRAMs at their single-corner 1.03 mW; not run on r12's) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (frozen, antenna, levels, faults and record not applicable in this run), with every project check passing in the same make at 4b001ec |
 
 The sign-off checks drc on a sample of windows (its note: 145 of 722); the rest of the die was not run through the deck.
 Paths that touch the SRAMs are estimates, since their timing views are typical only (the sign-off's note).
 The planned size was corrected at the RTL freeze: the first estimate was 52,000 cells, the first full synthesis measured three times it, and the design keeps 4 lanes at the planned rate, since the limits held the 4-lane throughput and latency (specification, section Sizing parameter).
 
 ## Release 1.0
+
+Main has moved on since release 1.0: from commit c29c372 the route and ECO stages route pass by pass, which changes the routed database, so `views/` holds run r12's Liberty models (commit 4b001ec) and the figures above are run r12's. `signoff run --release` has not been run on run r12's results; a next release would take them from there.
 
 **Release 1.0 is commit d1f410d** (tag `v1.0`): its README, runs table and integration notes carry run r11's figures, and `views/` holds the Liberty models that run built.
 
@@ -68,10 +68,10 @@ The planned size was corrected at the RTL freeze: the first estimate was 52,000 
 - An earlier `--release` run on the same results, from a clone at commit 84479c4, gave the same verdict; the sign-off does not count the project's own rows.
 - Views: `make signoff` builds them from the final database, and `make views` alone on an existing one, into `build/flow/results/asap7/srsc/base/views`: `srsc.gds`, `srsc.lef`, `srsc_SS.lib` and `srsc_FF.lib` (committed as `views/srsc_SS.lib` and `views/srsc_FF.lib`, named under `[[rebuilt]]`), `srsc.v` (scan-inserted netlist), `srsc.spef` (the flow's extraction; the kit has one set of extraction rules, so one file serves every corner; with `VIEWS_SPEF_DIR`, `srsc_SS.spef`, `srsc_TT.spef` and `srsc_FF.spef` from the sign-off's extraction), the stand-alone SDCs `srsc_func_{SS,TT,FF}.sdc` and `srsc_shift_{SS,TT,FF}.sdc`, `srsc_pins.csv` (compared with the committed `doc/pin_order.csv`) and `srsc_scan.txt`; each view's own check passed in run r11 (`doc/integration.rst`, section Hand-off views).
 - Known limitations:
-  - `dr_memory`: detailed routing in the route and ECO stages peaks at about 47.8 GB, so `make signoff` needs a machine with more than 48 GB or a swap file.
+  - `dr_memory` (release 1.0's flow only): detailed routing in the route and ECO stages peaks at about 47.8 GB, so `make signoff` at d1f410d needs a machine with more than 48 GB or a swap file; main's flow from c29c372 peaks at 28.0 and 32.6 GB (run r12) and needs neither.
   - The SRAMs are the platform's `fakeram_256x128`: no layout (empty cells in the GDS) and typical-only timing views, so paths that touch them are estimates.
   - The sign-off's drc ran the deck on 145 of the die's 722 windows.
-  - Hold at FF has the smallest margin, +2.2 ps beyond the 8 ps hold uncertainty; the SoC should time hold flat across both edges.
+  - Hold at FF has the smallest margin, +2.2 ps beyond the 8 ps hold uncertainty (+1.7 ps in run r12); the SoC should time hold flat across both edges.
   - What `doc/integration.rst` lists under What was not checked: flat timing with the neighbours, the models against flat paths, the abstract in an SoC tool, the SDCs in other tools, the scan description in ATPG and capture simulation, the SRAMs' leakage at SS and the SoC grid's drop.
 
 ## RTL freeze
@@ -82,7 +82,7 @@ From the freeze on, an RTL change needs a reason from a report, a review finding
 
 ## Running it
 
-Tools that the project needs, as installed on the build machine: the sign-off command `signoff`, Yosys (with its built-in `read_slang`), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3 (standard library only), and the allocator jemalloc (Debian's `libjemalloc2`), which detailed routing and the ECO stage preload so that the router hands its memory back after each batch of workers (`flow/flow.mk`; the stages stop if it is missing). It does not lower the router's peak (item `dr_memory`).
+Tools that the project needs, as installed on the build machine: the sign-off command `signoff`, Yosys (with its built-in `read_slang`), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3 (standard library only), and the allocator jemalloc (Debian's `libjemalloc2`), which detailed routing and the ECO stage preload so that the router hands its memory back after each batch of workers (`flow/flow.mk`; the stages stop if it is missing). It does not lower the router's peak; routing pass by pass with larger workers in the passes that route every net does (`flow/route_passes.tcl`).
 Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 The test command, which CI runs through `.ci/run`, is:
@@ -94,12 +94,13 @@ Independent checks run side by side, and each step prints its start, end and sec
 CI's own run of the landing at commit 9569aa1 passed in 661 s (11 min 1 s), within the 20-minute aim; its machine's load is not known here.
 Rehearsals of `.ci/run` on clean clones with an empty HOME on run r11's machine, about half as fast as r10's, gave `8 passed, 0 failed` in 28 min 30 s (1,710 s) at commit f219c2e beside that run's global placement and placement, and in 22 min 28 s (1,348 s) at commit 0041db7 beside a trial of the ECO stage; the aim is not met on that machine under load.
 At commit f9a6bee, at lower priority beside run r11's `signoff run` at 12 jobs, it gave `8 passed, 0 failed` in 37 min 34 s (2,254 s). At commit d1f410d, at lower priority beside the release run's `signoff run --release` at 12 jobs, it gave `8 passed, 0 failed` in 37 min 19 s (2,239 s), of which the flow step took 34 min 7 s.
+At commit c29c372, at lower priority beside run r12's ECO stage (its router at 12 threads), it gave `8 passed, 0 failed` in 36 min 45 s (2,205 s), of which the flow step took 32 min 5 s.
 At commit b0bdb36, with nothing else running there, it gave `8 passed, 0 failed` in 27 min 0 s (1,620 s), of which the flow step (synthesis, floorplan and global placement of the full block) took 23 min 18 s alone, so on a machine of that speed synthesis and global placement by themselves exceed the 20-minute aim.
 A rehearsal of `.ci/run` at commit 232fdd2 on a clean clone with an empty HOME gave `8 passed, 0 failed` in 18 min 54 s (1,134 s) beside run r10's `signoff run` at 12 jobs: the flow step took 17 min 24 s of it, synthesis to global placement, while the bench, coverage and mutants (5 min 38 s) ran beside it.
 Earlier rehearsals on a machine about half as fast were over the aim: 28 min 29 s at 2afb117 beside the finish stage of a `make signoff` (28 min 39 s at 36afd11 beside an ECO routing run, 32 min 49 s at 36aac85, 39 min 21 s before the steps ran side by side). The flow step takes most of the time: synthesis, floorplan and global placement took 29 min 24 s in the 2afb117 rehearsal and 19 min 1 s in run r08 on an otherwise idle machine of that kind; the early sign-off after them takes 1.5 to 3.5 min.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/srsc.toml` and the project's own checks on the final database, and ends with each verdict.
-It runs outside CI. Run r10 on a machine of this kind (15 cores, 48 GB) added up to about 4 h from a clean checkout: 53 min to global routing, 51 min of detailed routing, 69 min for the ECO stage, which repairs and then routes the whole block again, 12 min for the finish, 9 min for the views, 37 min for `signoff run` at 12 jobs and 7 min for the project's checks. Run r11, on a machine about half as fast, took 3 h 36 min through routing (r10: 1 h 44 min), 1 h 38 min for the ECO stage, and 2 h 7 min from the ECO stage's stamp to the end (finish, views, 71 min of `signoff run` at 12 jobs, and the project's checks), more than one session in all; a run resumes from the content-keyed stages in `build/`. The route and ECO stages need about 48 GB and, on a 48 GB machine, a swap file (`dr_memory`).
+It runs outside CI. Run r10 on a machine of this kind (15 cores, 48 GB) added up to about 4 h from a clean checkout: 53 min to global routing, 51 min of detailed routing, 69 min for the ECO stage, which repairs and then routes the whole block again, 12 min for the finish, 9 min for the views, 37 min for `signoff run` at 12 jobs and 7 min for the project's checks. Run r11, on a machine about half as fast, took 3 h 36 min through routing (r10: 1 h 44 min), 1 h 38 min for the ECO stage, and 2 h 7 min from the ECO stage's stamp to the end (finish, views, 71 min of `signoff run` at 12 jobs, and the project's checks), more than one session in all; a run resumes from the content-keyed stages in `build/`. Run r12, on r11's machine with its swap turned off, took 1 h 27 min for the route stage and 1 h 40 min for the ECO stage (a CI rehearsal ran beside it), whose router passes peaked at 28.0 GB and 32.6 GB, where run r11's peaked at 47.6 and 47.8 GB; a 48 GB machine without swap runs them (`runs/r12_make.rst`).
 
 Other targets:
 
@@ -131,6 +132,6 @@ Other targets:
 | `flow/` | OpenROAD-flow-scripts settings and the project's Tcl for floorplan, macros, pins, power grid, scan, clock tree, routing, ECO and views |
 | `scripts/` | the project's own checks: floorplan and scan targets, four-state run, Vt mix, scan shift simulation, clock-tree report; CI and `make signoff` |
 | `signoff/` | `srsc.toml`, the locked `srsc.limits.toml`, and `pending` |
-| `views/` | the Liberty models at SS and FF that the release hands over, written by `make views` (run r11) and compared with each run's own by the sign-off |
+| `views/` | the Liberty models at SS and FF that the release hands over, written by `make views` (run r12) and compared with each run's own by the sign-off |
 | `doc/` | specification, interface description, design review, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
