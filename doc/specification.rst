@@ -530,27 +530,32 @@ The flow preloads the allocator jemalloc in the route and ECO stages, which give
 ECO stage
 ---------
 
-The ECO stage (``flow/eco.tcl``) repairs the routed block on extracted parasitics, the sign-off's own kind of timing, and routes the block again.
+The ECO stage (``flow/eco.tcl``) repairs the routed block on extracted parasitics, the sign-off's own kind of timing, and then routes only the nets that the repair touched, so that the wires that sign-off extracts are the ones that the repair was judged on.
 It reads the filled database of the route stage and writes ``5_route.odb``, so a rerun starts from the same routed database.
 
 * The extraction runs in an openroad process of its own (``flow/eco_extract.tcl``) that writes only a SPEF, on the platform's via resistances, and the stage reads that SPEF at both corners before the constraints, whose port budgets count from the register nearest the mean clock arrival.
   The extractor rewrites every routed wire of the database it reads into its own order, dropping the router's patches and leaving segments of zero length, and the router reads such wires as broken: in run r08 the stage extracted in its own session, and its routing counted 3,864,813 violations and 10,517 broken nets in its first pass, where the same database routed again without extraction counted 431.
-  The stage therefore never extracts a database that it routes or writes; its report's extraction after the ECO reads the written database in a process of its own as well.
+  The stage therefore never extracts a database that it routes or writes; each extraction after a round reads the written database in a process of its own as well.
 * Each clock gate's branch is then measured on the extraction at SS, and a gate whose registers arrive on average more than 12 ps before the free registers gets a BUFx4 at its clock input, beside the gate, as the tree stage pads its gates. The constraints are read again afterwards, since the pad moves the mean arrival that the port budgets count from.
-  On run r11's routed database the delay IDFT's branch stood at 563.2 ps against 587.7 ps for the free registers, which the clock wire model had balanced, and its pad brought it to 582.6 ps on the stage's own estimate.
-  The estimate is short: after the stage's rerouting the extraction read that branch at 603.5 ps at SS (the pad adds 40.3 ps, not 19.4 ps) and 28 ps after the free registers at FF, and 30 hold paths into it failed by up to 9.85 ps, since hold had been repaired against the estimate (run r11, ``runs/r11_make.rst``). The finish stage trims the pad on the extraction (below).
+  On run r11's routed database the delay IDFT's branch stood at 563.2 ps against 587.7 ps for the free registers, which the clock wire model had balanced, and its pad brought it to 582.6 ps on the stage's own estimate, where the extraction after routing read 603.5 ps (run r11, ``runs/r11_make.rst``).
+* The leaf buffer of every port register more than 18 ps after the mean arrival takes its SLVT twin (``flow/clock_vt.tcl``, described under Finish stage), so that the repair below sees those registers' clock as sign-off will.
 * Slew, capacitance and fanout are repaired next on the same extraction. Two nets come out over the slow corner's 320 ps once extracted, the scan-enable buffer ``place46408`` with 71 loads (348 ps on run r11's routed database) and a NOR2x1 driving 85 µm to three loads (375 ps), which the finish stage's Vt swaps had brought only to 319.5 ps in run r10; a trial on r11's routed database put 3 buffers on those two nets and resized nothing.
-* Setup is repaired then, and hold after it with a margin of 10 ps, both with the flow's settings.
+* Setup is repaired then, and hold after it with a margin of 12 ps beyond the 8 ps uncertainty at SS and FF, where the rest of the flow repairs hold to 10 ps.
 * Every cell that is neither new nor resized is locked during legalization, so only the ECO's own cells move, and every cell keeps the one site of padding on each side that every other detailed placement of the flow gives it.
-* Every signal net then loses its wires and keeps its global route, and the router routes the whole block again at its own pass count, as in the route stage, with one round of antenna repair. The stage fails, and writes no database, if the router ends with any violation.
-* Fill goes back in after routing.
+* Every net on a new, moved or resized cell, and every net whose pins changed (a removed buffer joins two nets), loses its wires and keeps or gets its global route; all other wires stay, the clock tree's among them.
+  The router then runs one pass over the whole die in its incremental mode, which routes only the nets without wires, and then its own repair passes around violations (``flow/route_passes.tcl``), with one round of antenna repair.
+  A stop on DRT-1231 (a pin without an access point, met on kept wires in run r08) destroys the wires of the named pins' nets too and routes again, at most twice.
+  If the router still ends with violations, every signal wire is destroyed and the whole block routed again as up to run r12; the stage fails, and writes no database, if that also ends with any violation.
+* Fill goes back in, and the database is written and extracted again.
+* On the first round's extraction, the clock trims that the finish stage made alone up to run r12 come next: the clock-gate pads take the Vt flavour that brings their branch nearest the free registers, now that they are routed, and the port leaves are judged again. They change no wire, so the extraction stands.
+* While hold on that extraction is under 8 ps beyond the uncertainty (the hand-off's target of 6 ps, and 2 ps for the finish stage's swaps), or setup fails, a second round repairs setup and hold on the routed wires as extracted and routes its own touched nets in the same way.
 
-Routing only the touched nets again did not converge on this router (run r08).
-Given the route stage's filled database with no edit, it counted 431 violations in its first pass where the route stage had ended at 0.
-With the nets of the 547 changed cells destroyed, it stopped in its third pass with DRT-1231 (a pin without an access point) on two scan flops whose wires it had kept.
-With their neighbours' nets destroyed too (6,154 nets), it stopped again on one of the two pins, and after its fallback had taken that pin's nets as well it ended at 1,160 violations, its last 60 passes taking no time and changing nothing.
-The router has no incremental mode in this release: it reads the whole die and runs its first two passes over all of it (about 32 minutes each at 12 threads, with the route stage's peak memory), whatever the number of nets.
-The whole reroute costs about the route stage's time (the router took 1 h 53 min 50 s and ended at 0 violations in run r08's fourth ECO run), and the extraction after it gives the slack that the stage hands on (setup +6.23 ps, hold +5.36 ps in that run).
+Up to run r12 the stage destroyed every signal wire after its repair and routed the whole block again, which took 70 min to 1 h 40 min and rerouted the clock tree as well.
+The repair did not survive it: in run r12, hold went from -27.0 ps to the repair's margin of 10 ps on the route stage's extraction and came back at -10.3 ps once extracted after the reroute, and the finish stage's Vt swaps then brought it to +1.65 ps at FF, the smallest margin at sign-off.
+Routing only the touched nets had not converged in run r08, before the stage extracted in a process of its own and before routing ran pass by pass.
+Given the route stage's filled database with no edit, the router then counted 431 violations in its first pass where the route stage had ended at 0.
+With the nets of the 547 changed cells destroyed, it stopped in its third pass with DRT-1231 on two scan flops whose wires it had kept, and with their neighbours' nets destroyed too (6,154 nets, clock leaves among them) it ended at 1,160 violations, its last 60 passes taking no time and changing nothing.
+The incremental pass still reads and checks the whole die (about 32 minutes a pass at the router's own worker size in run r08), which is why the stage runs one such pass rather than the router's three.
 
 Finish stage
 ------------
@@ -560,7 +565,8 @@ The stage stops with an error where such a driver has no faster twin of the same
 Run r08's sign-off found 8 input pins over the slow corner's 320 ps on two nets that the ECO stage's timing repair does not look at: a NOR2x1 driving 85 µm of wire to three loads (367 ps) and a BUFx6f driving 71 loads (325 ps).
 With their two drivers in SLVT the sign-off's timer read 258 and 307 ps on the same extraction, with setup and hold unchanged at SS (a trial outside the flow on that run's final database, ``runs/r08_make.rst``).
 
-Next come the ECO stage's clock-gate pads, whose delay that stage can only estimate before they are routed.
+Next come the clock trims of ``flow/clock_vt.tcl``, which the ECO stage has already made on its first round's extraction, so that here they change something only where the ECO's last routing moved a branch.
+The first are the ECO stage's clock-gate pads, whose delay that stage can only estimate before they are routed.
 Each pad takes the Vt flavour of its own outline (RVT, LVT or SLVT) whose gated branch comes nearest the free registers' mean arrival at SS on the extraction.
 Where hold at the fast corner still fails into a padded branch, the gate itself takes its SLVT twin, and keeps it only if the branch then stays within 12 ps of the free registers at SS, the ECO stage's own bar.
 In run r11 the pad of the delay IDFT's gate went from RVT to SLVT, which put the branch at 586.8 ps at SS against 587.4 ps for the free registers (603.5 ps as RVT, 592.8 ps as LVT) and hold at -1.86 ps on 4 endpoints at FF; the gate in SLVT then put the branch at 576.6 ps at SS (10.8 ps early) and hold at +2.18 ps.
@@ -575,11 +581,11 @@ A trial of this step on run r10's ECO database found 138 port registers at -29.3
 On run r11's routed database it swapped the same 6 leaves, and the clock report at SS went from +35.6 ps, a miss, to a worst of -29.4 ps, passing at every corner; neither trial is a make run.
 In run r11's make (final database at 746bdfe) it found the port registers at -21.2 to +31.7 ps after the pad step, swapped 5 leaves and left -21.1 to +16.0 ps (``runs/r11_make.rst``).
 
-The same swaps then mend the setup paths that the ECO stage's rerouting and the port leaves leave short.
-The ECO stage repairs on the extraction of routes that it then destroys, and the new routes differ from the old by a few ps on a path: run r10's ECO stage repaired setup to +0.6 ps and read -6.6 ps on 2 endpoints after routing the whole block again (run r09's read +2.5 ps).
+The same swaps then mend the setup paths that the ECO stage's routing and the port leaves leave short.
+Up to run r12 the ECO stage repaired on the extraction of routes that it then destroyed, and the new routes differed from the old by a few ps on a path: run r10's ECO stage repaired setup to +0.6 ps and read -6.6 ps on 2 endpoints after routing the whole block again (run r09's read +2.5 ps).
 Every setup path within 3 ps of failing gets the SLVT twin of each cell that drives it, from the launching register on, clock nets aside, for up to three rounds.
 On r10's ECO database that swapped 33 cells on the two paths, and setup went from -6.6 to +5.8 ps with hold unchanged at +5.9 ps (``runs/r10_make.rst``); in run r11's make, 49 cells on 3 paths, and setup went from -9.28 to +4.58 ps.
-A repair margin in the ECO stage itself would address the cause; it is not set, since it changes the ECO stage and its hour of routing.
+With the ECO stage's repair kept through its routing, few paths should be left for these swaps.
 
 Scan
 ====

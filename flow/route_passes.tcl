@@ -27,6 +27,11 @@
 
 set ::srsc_route_size 14
 
+# How many of the three passes that route every net run. On a routed block
+# these passes route only the nets without wires, yet each still reads and
+# checks the whole die, so the ECO stage runs one of them (flow/eco.tcl).
+set ::srsc_route_first_passes 3
+
 # The router's schedule from pass 3 on: size, offset, maze iterations, then
 # the costs as multiples of the route-shape cost (8) and the marker cost (32):
 # DRC cost, marker cost, fixed-shape cost; the marker decay; the ripup mode
@@ -102,20 +107,25 @@ proc srsc_detailed_route {args} {
     [list $size 0 3 1 0 1 0.950 $first_mode 1] \
     [list $size [expr {-int(round(2.0 * $size / 7))}] 3 1 1 1 0.950 $first_mode 1] \
     [list $size [expr {-int(round(5.0 * $size / 7))}] 3 1 1 1 0.950 $first_mode 1]]
+  set first [expr {$::srsc_route_first_passes}]
+  if {$first < 1 || $first > 3} {
+    error "route passes: $first passes that route every net, not 1 to 3"
+  }
+  set passes [lrange $passes 0 [expr {$first - 1}]]
   foreach pass [srsc_route_schedule] {
     lappend passes [linsert $pass end 0]
   }
-  if {[llength $passes] != 65} {
-    error "route passes: the schedule has [llength $passes] passes, not 65"
+  if {[llength $passes] != 62 + $first} {
+    error "route passes: the schedule has [llength $passes] passes, not [expr {62 + $first}]"
   }
-  puts "route passes: size $size in passes 0 to 2 ([expr {$incremental ? {incremental} : {all nets}}]), the router's schedule after"
+  puts "route passes: size $size in passes 0 to [expr {$first - 1}] ([expr {$incremental ? {incremental} : {all nets}}]), the router's schedule after"
   srsc_router_detailed_route {*}$args -single_step_dr
   set pass 0
   foreach step $passes {
     lassign $step pass_size offset maze drc marker fixed decay mode follow
     set start [clock seconds]
     drt::detailed_route_step_drt $pass_size $offset $maze [expr {$drc * $shape_cost}] \
-      [expr {$marker * ($pass < 3 ? $shape_cost : $marker_cost)}] [expr {$fixed * $shape_cost}] $decay $mode $follow
+      [expr {$marker * ($follow ? $shape_cost : $marker_cost)}] [expr {$fixed * $shape_cost}] $decay $mode $follow
     set violations [detailed_route_num_drvs]
     puts [format "route passes: pass %d (size %d, offset %d, mode %d) ends with %d violations in %d s" \
       $pass $pass_size $offset $mode $violations [expr {[clock seconds] - $start}]]
