@@ -5,6 +5,14 @@
 # stage and writes 5_route.odb, so a rerun starts from the same routed
 # database.
 #
+# Each step is an openroad process of its own: the repair session
+# (flow/eco_repair.tcl, which extracts in one more, flow/eco_extract.tcl) and
+# the routing session (flow/eco_route.tcl), since the router crashed reading
+# the kept wires in the session that had repaired (run r13). A round is one
+# repair and one routing; the repair session of the next round reads the
+# routed database, makes the clock trims, and either ends the stage or
+# repairs again.
+#
 # Up to run r12 the stage destroyed every signal wire after the repair and
 # routed the whole block again (70 min to 1 h 40 min), which rerouted the
 # clock tree too: in run r12 hold went from -27.0 ps to the repair's margin
@@ -18,390 +26,31 @@
 # router not reach 0 violations that way, the stage says so and routes the
 # whole block again, as before, so that it always ends routed.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-set_dont_use $::env(DONT_USE_CELLS)
-set block [ord::get_db_block]
-
-# Detailed routing pass by pass, at the route stage's worker size
-source [file join [file dirname [file normalize [info script]]] route_passes.tcl]
-
-# Clock Vt trims on the extraction (flow/clock_vt.tcl)
-source [file join [file dirname [file normalize [info script]]] clock_vt.tcl]
-
-# Extracted parasitics, read at each corner. The extraction runs in a process
-# of its own (flow/eco_extract.tcl says why), on the database as routed and
-# again on the one that this stage writes.
-set eco_extract [file join [file dirname [file normalize [info script]]] eco_extract.tcl]
-proc eco_parasitics {odb spef} {
-  global eco_extract
-  set ::env(SRSC_ECO_EXTRACT_ODB) $odb
-  set ::env(SRSC_ECO_EXTRACT_SPEF) $spef
-  exec {*}$::env(OPENROAD_CMD) -no_splash $eco_extract >@ stdout 2>@ stderr
-  if {![file exists $spef]} {
-    error "ECO: the extraction wrote no $spef"
+set flow_dir [file dirname [file normalize [info script]]]
+proc eco_step {script args} {
+  global flow_dir
+  foreach {name value} $args {
+    set ::env($name) $value
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-file delete $::env(RESULTS_DIR)/5_4_eco_before.spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-eco_parasitics 5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
-
-# The constraints come after the parasitics: the port budgets count from the
-# register nearest the mean clock arrival, which is picked when they are read
-set ::clock_tree_built 1
-read_sdc $::env(SRSC_FLOW_SDC)
-
-puts "ECO: before"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
-
-# Clock gates on extraction
-# The tree balances each gate's branch on the flow's clock wire model, which
-# reads the delay IDFT's branch about 24 ps later than the extraction does
-# (run r11 at SS: 563.2 ps against 587.7 ps for the free registers, where the
-# model had it balanced), so the branch's scan-chain ends stand 29 ps before
-# the mean. A gate whose registers arrive on average more than eco_gate_early
-# before the free registers gets a BUFx4 at its clock input, as the tree stage
-# pads its gates, which adds about 20 ps at SS. The pad is new, so it is
-# legalized and routed with the repair's cells.
-set eco_gate_early 12.0
-proc eco_gate_means {} {
-  lassign [::clock_arrival::measure clk] name pins means
-  set groups {}
-  dict for {pin corners} $pins {
-    if {![dict exists $corners slow]} {
-      error "ECO: [get_full_name $pin] has no clock arrival at the slow corner"
-    }
-    set group free
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    while {$net ne "NULL"} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set inst [$driver getInst]
-      if {[string match ICG* [[$inst getMaster] getName]]} {
-        set group [$inst getName]
-        break
-      }
-      set input [$inst findITerm A]
-      if {$input eq "NULL"} {
-        error "ECO: the clock of [get_full_name $pin] passes [$inst getName], which has no input A"
-      }
-      set net [$input getNet]
-    }
-    dict lappend groups $group [dict get $corners slow]
-  }
-  if {![dict exists $groups free]} {
-    error "ECO: no free register found on the clock"
-  }
-  return [dict map {group values} $groups {
-    expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}
-  }]
-}
-proc eco_report_gates {label means} {
-  set free [dict get $means free]
-  dict for {group mean} $means {
-    if {$group ne "free" && abs($mean - $free) > 5.0} {
-      puts [format "ECO: clock gates %s: %s %.1f ps, free registers %.1f ps" $label $group $mean $free]
-    }
-  }
-}
-proc eco_gates {} {
-  global eco_gate_early
-  set block [ord::get_db_block]
-  set gate_means [eco_gate_means]
-  eco_report_gates before $gate_means
-  set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  set pads 0
-  dict for {group mean} $gate_means {
-    if {$group eq "free" || $mean >= [dict get $gate_means free] - $eco_gate_early} {
-      continue
-    }
-    set gate [$block findInst $group]
-    set clock_pin [$gate findITerm CLK]
-    set feed [$clock_pin getNet]
-    set pad [odb::dbInst_create $block $pad_master eco_clkpad_$pads]
-    set pad_net [odb::dbNet_create $block eco_clkpad_${pads}_net]
-    $pad_net setSigType CLOCK
-    $clock_pin disconnect
-    [$pad findITerm A] connect $feed
-    [$pad findITerm Y] connect $pad_net
-    $clock_pin connect $pad_net
-    $pad setLocation {*}[$gate getLocation]
-    $pad setPlacementStatus PLACED
-    puts [format "ECO: clock gate %s at %.1f ps gets the delay buffer eco_clkpad_%d" $group $mean $pads]
-    incr pads
-  }
-  puts "ECO: $pads delay buffers at clock gates"
-
-  # The port budgets count from the register nearest the mean arrival, which
-  # the pads move, so the constraints are read again
-  if {$pads > 0} {
-    read_sdc $::env(SRSC_FLOW_SDC)
-    eco_report_gates after [eco_gate_means]
-  }
+  exec {*}$::env(OPENROAD_CMD) -no_splash [file join $flow_dir $script] >@ stdout 2>@ stderr
 }
 
-# Hold is repaired to eco_hold_margin beyond the 8 ps uncertainty of the
-# flow's constraints, at SS and FF, where the rest of the flow repairs to its
-# HOLD_SLACK_MARGIN of 10 ps. After each round the database is written and
-# extracted again; while hold on that extraction is under eco_hold_floor, or
-# setup fails, another round repairs on the routed wires just extracted, up to
-# eco_rounds rounds. The floor is the hand-off's hold target (+6 ps beyond the
-# uncertainty at every corner) and 2 ps for the finish stage's Vt swaps.
-set eco_hold_margin 12.0
-set eco_hold_floor 8.0
-set eco_rounds 2
-
-# Each instance's place and master, and each signal net's pins
-proc eco_snapshot {} {
-  set block [ord::get_db_block]
-  set insts {}
-  foreach inst [$block getInsts] {
-    dict set insts [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  }
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    dict set nets [$net getName] [eco_net_pins $net]
-  }
-  return [list $insts $nets]
-}
-proc eco_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-# Routing of the nets that a round touched: every net on a new, moved or
-# resized cell and every net whose pins changed (a removed buffer joins its
-# two nets) loses its wires and keeps or gets its global route; the router
-# then routes incrementally (flow/route_passes.tcl: the first three passes
-# route only the nets without wires, and the stage runs one of them, since
-# each reads and checks the whole die). A stop on DRT-1231 (a pin without an
-# access point, on a net whose wires were kept; runs r08) destroys those nets'
-# wires too and routes again, at most twice. If the router still ends with
-# violations, every signal wire is destroyed and the whole block routed again.
-proc eco_route {route_args} {
-  global eco_route_log
-  set block [ord::get_db_block]
-  set ::srsc_route_first_passes 1
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {tee -variable eco_route_log [list detailed_route {*}$route_args]} message]} {
-      break
-    }
-    if {![string match *DRT-1231* $message] || $attempt == 3} {
-      error $message
-    }
-    catch {drt::step_end}
-    set stuck {}
-    foreach {match inst_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $eco_route_log] {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          lappend stuck [$net getName]
-        }
-      }
-    }
-    if {[llength $stuck] == 0} {
-      error "ECO: DRT-1231 without a pin that has wires to destroy: $message"
-    }
-    puts "ECO: DRT-1231, [llength $stuck] more nets lose their wires and the router runs again: $stuck"
-  }
-  set violations [detailed_route_num_drvs]
-  if {$violations == 0} {
-    puts "ECO: the incremental routing ended with 0 violations"
-    return incremental
-  }
-  set nets 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr nets
-    }
-  }
-  puts "ECO: the incremental routing ended with $violations violations; the wires of all $nets routed signal nets are destroyed and the whole block is routed again"
-  set ::srsc_route_first_passes 3
-  detailed_route {*}$route_args
-  set ::srsc_route_first_passes 1
-  return whole
-}
-
-proc eco_round {round} {
-  global eco_hold_margin
-  set block [ord::get_db_block]
-  lassign [eco_snapshot] placed pins_before
-
-  remove_fillers
-  global_route -start_incremental
-
-  if {$round == 1} {
-    eco_gates
-    # Late port registers on the route stage's extraction, ahead of the
-    # repair; their leaves keep their wires
-    clock_vt_port_leaves
-    # Slew on extraction. Two nets come out over the slow corner's 320 ps once
-    # extracted (run r11's routed database: the scan-enable buffer place46408
-    # with 71 loads at 348 ps, and a NOR2x1 driving 85 um to three loads at
-    # 375 ps), which the finish stage's Vt swaps had brought to 319.5 ps at
-    # best in run r10, so they are buffered here.
-    repair_design_helper
-  }
-  repair_timing_helper -setup
-  set ::env(HOLD_SLACK_MARGIN) $eco_hold_margin
-  repair_timing_helper -hold
-
-  # Only new and resized cells move in legalization; the rest stay locked.
-  # Cells keep the site of padding on each side that every detailed placement
-  # of the flow gives them (flow/place.mk), which the ECO's legalization left
-  # out up to run r08: its new buffers then abutted their neighbours.
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 2] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # The nets to route again
-  set changed 0
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  set by_cells [dict size $touched]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
-      dict set touched $name $net
-    }
-  }
-  set destroyed 0
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "ECO: round $round, $changed cells new, moved or resized; [dict size $touched] nets to route again ($by_cells on those cells, [expr {[dict size $touched] - $by_cells}] more whose pins changed), $destroyed of them with wires destroyed"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
-
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty dbProcessNode]} {
-    lappend route_args -db_process_node $::env(dbProcessNode)
-  }
-  set start [clock seconds]
-  set how [eco_route $route_args]
-  if {[repair_antennas]} {
-    detailed_route {*}$route_args
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-  set violations [detailed_route_num_drvs]
-  puts [format "ECO: round %d routed %s in %d s, %d violations" $round \
-    [expr {$how eq "whole" ? "the whole block" : "the touched nets"}] [expr {[clock seconds] - $start}] $violations]
-  if {$violations > 0} {
-    error "ECO: the router ended with $violations violations (reports/5_4_eco_drc.rpt); the stage writes no database"
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  return $how
-}
-
-# The worst hold paths at each corner, with both clocks' arrivals
-proc eco_report_hold {label} {
-  foreach corner {slow fast} {
-    puts "ECO: $label, worst hold paths at the $corner corner"
-    report_checks -path_delay min -corner $corner -group_path_count 3 -endpoint_path_count 1 \
-      -format full_clock_expanded -fields {slew cap fanout} -digits 1
-  }
-}
-eco_report_hold before
-
-set how {}
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  lappend how [eco_round $round]
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  # Extracted again from the database just written; the next round, the
-  # report and the finish stage read it
-  file delete $::env(RESULTS_DIR)/5_4_eco_after.spef
-  eco_parasitics 5_route.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
-  read_sdc $::env(SRSC_FLOW_SDC)
-  # The clock trims that the finish stage made after the ECO up to run r12
-  # (flow/clock_vt.tcl) come here again, on the first round's routed wires
-  # with the gate pads routed, so that a next round's hold repair sees the
-  # clock that sign-off will see. They change Vt flavours only, so the
-  # extraction stands.
-  set trims 0
-  if {$round == 1} {
-    lassign [clock_vt_pads] pad_swaps padded_gates
-    set leaf_swaps [clock_vt_port_leaves]
-    set trims [expr {[llength $pad_swaps] + [llength $leaf_swaps]}]
-    puts "ECO: after round 1, [llength $pad_swaps] clock-gate pads and [llength $leaf_swaps] port leaves change Vt"
-    if {$trims > 0} {
-      orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    }
-  }
-  set setup_now [expr {[sta::worst_slack_cmd max] * 1e12}]
-  set hold_now [expr {[sta::worst_slack_cmd min] * 1e12}]
-  puts [format "ECO: after round %d, setup %.1f ps, hold %.1f ps (%.1f ps at SS, %.1f ps at FF) on the extraction of the routed wires" \
-    $round $setup_now $hold_now [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
-  if {$setup_now >= 0 && $hold_now >= $eco_hold_floor} {
+set status $::env(RESULTS_DIR)/5_4_eco_status.txt
+set input 5_3_fillcell.odb
+for {set round 1} {$round <= 3} {incr round} {
+  eco_step eco_repair.tcl SRSC_ECO_ROUND $round SRSC_ECO_INPUT $input
+  set channel [open $status]
+  set next [string trim [read $channel]]
+  close $channel
+  if {$next eq "done"} {
     break
   }
+  if {$next ne "route"} {
+    error "ECO: round $round ended with '$next' in $status"
+  }
+  eco_step eco_route.tcl
+  set input 5_route.odb
 }
-
-puts "ECO: after"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-eco_report_gates after [eco_gate_means]
-eco_report_hold after
-puts [format "ECO: %d rounds (%s), setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" [llength $how] [join $how {, }] \
-  [expr {$setup_before * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}] \
-  [expr {$hold_before * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+if {$next ne "done"} {
+  error "ECO: no round ended the stage"
+}

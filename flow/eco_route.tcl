@@ -1,0 +1,90 @@
+# Routing session of the ECO stage (flow/eco.tcl): it reads the edited
+# database 5_4_eco_edit.odb, whose touched nets have lost their wires, routes
+# them and writes 5_route.odb. It runs in an openroad process of its own:
+# in run r13 the router, started in the session whose timing repair had
+# edited the database, crashed with a segmentation fault while it read the
+# kept wires (in odb::dbWireDecoder), where the same database written and
+# read again in a new session routed.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_edit.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# Detailed routing pass by pass, at the route stage's worker size
+source [file join [file dirname [file normalize [info script]]] route_passes.tcl]
+
+# The router first runs one pass over the whole die in its incremental mode,
+# which routes only the nets without wires (each such pass reads and checks
+# the whole die, so the route stage's three would cost about 40 minutes
+# more), then its own repair passes. A stop on DRT-1231 (a pin without an
+# access point, on a net whose wires were kept; run r08) destroys those
+# nets' wires too and routes again, at most twice. If the router still ends
+# with violations, every signal wire is destroyed and the whole block routed
+# again, as the stage did up to run r12.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty dbProcessNode]} {
+  lappend route_args -db_process_node $::env(dbProcessNode)
+}
+set ::srsc_route_first_passes 1
+set start [clock seconds]
+set how incremental
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt == 3} {
+    error $message
+  }
+  catch {drt::step_end}
+  set stuck {}
+  foreach {match inst_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $route_log] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend stuck [$net getName]
+      }
+    }
+  }
+  if {[llength $stuck] == 0} {
+    error "ECO: DRT-1231 without a pin that has wires to destroy: $message"
+  }
+  puts "ECO: DRT-1231, [llength $stuck] more nets lose their wires and the router runs again: $stuck"
+}
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  set nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr nets
+    }
+  }
+  puts "ECO: the incremental routing ended with $violations violations; the wires of all $nets routed signal nets are destroyed and the whole block is routed again"
+  set ::srsc_route_first_passes 3
+  detailed_route {*}$route_args
+  set ::srsc_route_first_passes 1
+  set how whole
+}
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+set violations [detailed_route_num_drvs]
+puts [format "ECO: routed %s in %d s, %d violations" \
+  [expr {$how eq "whole" ? "the whole block" : "the touched nets"}] [expr {[clock seconds] - $start}] $violations]
+if {$violations > 0} {
+  error "ECO: the router ended with $violations violations (reports/5_4_eco_drc.rpt); the stage writes no database"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
