@@ -278,6 +278,17 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# The global router destroys the wires of the nets that it routes again
+# itself, so the rest of the touched nets lose theirs only after it. Wires
+# destroyed ahead of it left another net's wire corrupt in run r13 (a via
+# that the wire decoder could not read, in net45279, which no edit touched).
+set wired 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    incr wired
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -286,8 +297,7 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "ECO: round $round, $changed cells new, moved or resized; [dict size $touched] nets to route again ($by_cells on those cells, [expr {[dict size $touched] - $by_cells}] more whose pins changed), $destroyed of them with wires destroyed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+puts "ECO: round $round, $changed cells new, moved or resized; [dict size $touched] nets to route again ($by_cells on those cells, [expr {[dict size $touched] - $by_cells}] more whose pins changed), $wired of them with wires, [expr {$wired - $destroyed}] destroyed by the global router and $destroyed after it"
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
 set channel [open $status w]
