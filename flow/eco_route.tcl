@@ -28,6 +28,23 @@ if {[env_var_exists_and_non_empty dbProcessNode]} {
 set ::srsc_route_first_passes 1
 set start [clock seconds]
 set how incremental
+
+# Kept wires, read in a process of its own first, so that a corrupt one
+# (run r13) sends the stage to the whole-block routing instead of crashing
+# the router
+set wire_check [file join [file dirname [file normalize [info script]]] eco_wires.py]
+if {[catch {exec {*}$::env(OPENROAD_CMD) -python -no_splash $wire_check $::env(RESULTS_DIR)/5_4_eco_edit.odb >@ stdout 2>@ stderr} message]} {
+  set nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr nets
+    }
+  }
+  puts "ECO: a kept wire can't be read ($message); the wires of all $nets routed signal nets are destroyed and the whole block is routed"
+  set ::srsc_route_first_passes 3
+  set how whole
+}
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
     break
@@ -59,7 +76,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   puts "ECO: DRT-1231, [llength $stuck] more nets lose their wires and the router runs again: $stuck"
 }
 set violations [detailed_route_num_drvs]
-if {$violations > 0} {
+if {$violations > 0 && $how eq "incremental"} {
   set nets 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
