@@ -209,7 +209,6 @@ if {$round > 1} {
 
 lassign [eco_snapshot] placed pins_before
 remove_fillers
-global_route -start_incremental
 
 if {$round == 1} {
   eco_gates
@@ -278,17 +277,11 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# The global router destroys the wires of the nets that it routes again
-# itself, so the rest of the touched nets lose theirs only after it. Wires
-# destroyed ahead of it left another net's wire corrupt in run r13 (a via
-# that the wire decoder could not read, in net45279, which no edit touched).
-set wired 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    incr wired
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+# The routing session routes these nets globally again with the rest. The
+# incremental global routing in this session destroyed the wires of the nets
+# that it routed again, and left the wire of another net, which no edit had
+# touched, with a via that could not be read (run r13, net45279), so it is
+# not used.
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -297,7 +290,7 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "ECO: round $round, $changed cells new, moved or resized; [dict size $touched] nets to route again ($by_cells on those cells, [expr {[dict size $touched] - $by_cells}] more whose pins changed), $wired of them with wires, [expr {$wired - $destroyed}] destroyed by the global router and $destroyed after it"
+puts "ECO: round $round, $changed cells new, moved or resized; [dict size $touched] nets to route again ($by_cells on those cells, [expr {[dict size $touched] - $by_cells}] more whose pins changed), $destroyed of them with wires destroyed"
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
 set channel [open $status w]

@@ -1,10 +1,14 @@
 # Routing session of the ECO stage (flow/eco.tcl): it reads the edited
 # database 5_4_eco_edit.odb, whose touched nets have lost their wires, routes
-# them and writes 5_route.odb. It runs in an openroad process of its own:
-# in run r13 the router, started in the session whose timing repair had
-# edited the database, crashed with a segmentation fault while it read the
-# kept wires (in odb::dbWireDecoder), where the same database written and
-# read again in a new session routed.
+# the block globally, routes those nets in detail and writes 5_route.odb.
+#
+# In run r13 the repair session's incremental global routing
+# (global_route -start_incremental and -end_incremental around the edits)
+# left the wire of net45279, which no edit touched, with a via that odb's
+# wire decoder could not read, and the router crashed on it; without the
+# incremental global routing the same edits wrote 181,479 readable wires. So
+# the repair session does no global routing and this session runs the whole
+# global routing, which takes about 25 seconds here.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_edit.odb 5_route.sdc
@@ -12,6 +16,16 @@ set block [ord::get_db_block]
 
 # Detailed routing pass by pass, at the route stage's worker size
 source [file join [file dirname [file normalize [info script]]] route_passes.tcl]
+
+# Global routing of the whole block with the grt stage's settings, which gives
+# the new and touched nets their guides; the kept wires stay as they are
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set grt_args {}
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+  set grt_args $::env(GLOBAL_ROUTE_ARGS)
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_guides.odb
 
 # The router first runs one pass over the whole die in its incremental mode,
 # which routes only the nets without wires (each such pass reads and checks
@@ -33,7 +47,7 @@ set how incremental
 # (run r13) sends the stage to the whole-block routing instead of crashing
 # the router
 set wire_check [file join [file dirname [file normalize [info script]]] eco_wires.py]
-if {[catch {exec {*}$::env(OPENROAD_CMD) -python -no_splash $wire_check $::env(RESULTS_DIR)/5_4_eco_edit.odb >@ stdout 2>@ stderr} message]} {
+if {[catch {exec {*}$::env(OPENROAD_CMD) -python -no_splash $wire_check $::env(RESULTS_DIR)/5_4_eco_guides.odb >@ stdout 2>@ stderr} message]} {
   set nets 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
