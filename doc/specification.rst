@@ -532,6 +532,7 @@ ECO stage
 
 The ECO stage (``flow/eco.tcl``) repairs the routed block on extracted parasitics, the sign-off's own kind of timing, and then routes only the nets that the repair touched, so that the wires that sign-off extracts are the ones that the repair was judged on.
 It reads the filled database of the route stage and writes ``5_route.odb``, so a rerun starts from the same routed database.
+It runs in rounds of a repair session (``flow/eco_repair.tcl``) and a routing session (``flow/eco_route.tcl``), each an openroad process of its own; the repair session of the next round reads the routed database and either repairs again or ends the stage.
 
 * The extraction runs in an openroad process of its own (``flow/eco_extract.tcl``) that writes only a SPEF, on the platform's via resistances, and the stage reads that SPEF at both corners before the constraints, whose port budgets count from the register nearest the mean clock arrival.
   The extractor rewrites every routed wire of the database it reads into its own order, dropping the router's patches and leaving segments of zero length, and the router reads such wires as broken: in run r08 the stage extracted in its own session, and its routing counted 3,864,813 violations and 10,517 broken nets in its first pass, where the same database routed again without extraction counted 431.
@@ -542,11 +543,14 @@ It reads the filled database of the route stage and writes ``5_route.odb``, so a
 * Slew, capacitance and fanout are repaired next on the same extraction. Two nets come out over the slow corner's 320 ps once extracted, the scan-enable buffer ``place46408`` with 71 loads (348 ps on run r11's routed database) and a NOR2x1 driving 85 µm to three loads (375 ps), which the finish stage's Vt swaps had brought only to 319.5 ps in run r10; a trial on r11's routed database put 3 buffers on those two nets and resized nothing.
 * Setup is repaired then, and hold after it with a margin of 12 ps beyond the 8 ps uncertainty at SS and FF, where the rest of the flow repairs hold to 10 ps.
 * Every cell that is neither new nor resized is locked during legalization, so only the ECO's own cells move, and every cell keeps the one site of padding on each side that every other detailed placement of the flow gives it.
-* Every net on a new, moved or resized cell, and every net whose pins changed (a removed buffer joins two nets), loses its wires and keeps or gets its global route; all other wires stay, the clock tree's among them.
+* Every net on a new, moved or resized cell, and every net whose pins changed (a removed buffer joins two nets), loses its wires; all other wires stay, the clock tree's among them.
+  The repair session does no global routing. In run r13 its incremental global routing (``global_route -start_incremental`` and ``-end_incremental`` around the edits) left the wire of ``net45279``, which no edit touched, with a via that odb's wire decoder could not read, and the router crashed on it; the same edits without the incremental global routing wrote 181,479 readable wires.
+* The edited database is written, and the routing runs in an openroad process of its own (``flow/eco_route.tcl``).
+  It routes the whole block globally with the grt stage's settings (about 25 seconds), which gives the new and touched nets their guides, and then reads every kept wire through odb's wire decoder in one more process (``flow/eco_wires.py``); a wire that can't be read sends the stage to the whole-block routing below.
   The router then runs one pass over the whole die in its incremental mode, which routes only the nets without wires, and then its own repair passes around violations (``flow/route_passes.tcl``), with one round of antenna repair.
   A stop on DRT-1231 (a pin without an access point, met on kept wires in run r08) destroys the wires of the named pins' nets too and routes again, at most twice.
   If the router still ends with violations, every signal wire is destroyed and the whole block routed again as up to run r12; the stage fails, and writes no database, if that also ends with any violation.
-* Fill goes back in, and the database is written and extracted again.
+* Fill goes back in, the database is written, and the next repair session reads it and extracts it again.
 * On the first round's extraction, the clock trims that the finish stage made alone up to run r12 come next: the clock-gate pads take the Vt flavour that brings their branch nearest the free registers, now that they are routed, and the port leaves are judged again. They change no wire, so the extraction stands.
 * While hold on that extraction is under 8 ps beyond the uncertainty (the hand-off's target of 6 ps, and 2 ps for the finish stage's swaps), or setup fails, a second round repairs setup and hold on the routed wires as extracted and routes its own touched nets in the same way.
 

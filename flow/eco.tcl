@@ -35,10 +35,20 @@ proc eco_step {script args} {
   exec {*}$::env(OPENROAD_CMD) -no_splash [file join $flow_dir $script] >@ stdout 2>@ stderr
 }
 
+# The repair session runs without the allocator jemalloc that the stage
+# preloads for the router. In run r13 every repair session with it wrote a
+# database with a wire that odb's decoder could not read (on a net that no
+# edit touched), and the two trial sessions without it, with the same edits,
+# wrote readable ones.
+set preload {}
+if {[info exists ::env(LD_PRELOAD)]} {
+  set preload $::env(LD_PRELOAD)
+}
+
 set status $::env(RESULTS_DIR)/5_4_eco_status.txt
 set input 5_3_fillcell.odb
 for {set round 1} {$round <= 3} {incr round} {
-  eco_step eco_repair.tcl SRSC_ECO_ROUND $round SRSC_ECO_INPUT $input
+  eco_step eco_repair.tcl SRSC_ECO_ROUND $round SRSC_ECO_INPUT $input LD_PRELOAD {}
   set channel [open $status]
   set next [string trim [read $channel]]
   close $channel
@@ -48,7 +58,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$next ne "route"} {
     error "ECO: round $round ended with '$next' in $status"
   }
-  eco_step eco_route.tcl
+  eco_step eco_route.tcl LD_PRELOAD $preload
   set input 5_route.odb
 }
 if {$next ne "done"} {
