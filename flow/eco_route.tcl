@@ -35,11 +35,20 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco_guides.odb
 # nets' wires too and routes again, at most twice. If the router still ends
 # with violations, every signal wire is destroyed and the whole block routed
 # again, as the stage did up to run r12.
+#
+# The repair passes keep the workers at 14 x 14 cells. At the router's own 7,
+# run r13's first repair pass after the incremental pass grew to 39.5 GB at
+# 20% and was killed for memory, where the route stage's same pass had held
+# 15.5 GB; at 14 the passes held 27.3 GB and reached 0 violations in three.
+# A routing that goes six passes without a new lowest count stops and falls
+# back to the whole block.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty dbProcessNode]} {
   lappend route_args -db_process_node $::env(dbProcessNode)
 }
 set ::srsc_route_first_passes 1
+set ::srsc_route_min_size 14
+set ::srsc_route_stall_passes 6
 set start [clock seconds]
 set how incremental
 
@@ -57,6 +66,8 @@ if {[catch {exec {*}$::env(OPENROAD_CMD) -python -no_splash $wire_check $::env(R
   }
   puts "ECO: a kept wire can't be read ($message); the wires of all $nets routed signal nets are destroyed and the whole block is routed"
   set ::srsc_route_first_passes 3
+  set ::srsc_route_min_size 0
+  set ::srsc_route_stall_passes 0
   set how whole
 }
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
@@ -100,8 +111,12 @@ if {$violations > 0 && $how eq "incremental"} {
   }
   puts "ECO: the incremental routing ended with $violations violations; the wires of all $nets routed signal nets are destroyed and the whole block is routed again"
   set ::srsc_route_first_passes 3
+  set ::srsc_route_min_size 0
+  set ::srsc_route_stall_passes 0
   detailed_route {*}$route_args
   set ::srsc_route_first_passes 1
+  set ::srsc_route_min_size 14
+  set ::srsc_route_stall_passes 6
   set how whole
 }
 if {[repair_antennas]} {

@@ -32,6 +32,15 @@ set ::srsc_route_size 14
 # checks the whole die, so the ECO stage runs one of them (flow/eco.tcl).
 set ::srsc_route_first_passes 3
 
+# Smallest worker size of the repair passes. The router's schedule goes down
+# to 7, 5 and 3; the ECO stage keeps 14 (flow/eco_route.tcl says why).
+set ::srsc_route_min_size 0
+
+# Passes without a new lowest count after which the run stops, 0 for none.
+# The ECO stage sets it, so that an incremental routing that stalls falls
+# back to the whole-block routing soon, not after the whole schedule.
+set ::srsc_route_stall_passes 0
+
 # The router's schedule from pass 3 on: size, offset, maze iterations, then
 # the costs as multiples of the route-shape cost (8) and the marker cost (32):
 # DRC cost, marker cost, fixed-shape cost; the marker decay; the ripup mode
@@ -113,6 +122,7 @@ proc srsc_detailed_route {args} {
   }
   set passes [lrange $passes 0 [expr {$first - 1}]]
   foreach pass [srsc_route_schedule] {
+    lset pass 0 [expr {max([lindex $pass 0], $::srsc_route_min_size)}]
     lappend passes [linsert $pass end 0]
   }
   if {[llength $passes] != 62 + $first} {
@@ -121,6 +131,8 @@ proc srsc_detailed_route {args} {
   puts "route passes: size $size in passes 0 to [expr {$first - 1}] ([expr {$incremental ? {incremental} : {all nets}}]), the router's schedule after"
   srsc_router_detailed_route {*}$args -single_step_dr
   set pass 0
+  set best -1
+  set stalled 0
   foreach step $passes {
     lassign $step pass_size offset maze drc marker fixed decay mode follow
     set start [clock seconds]
@@ -131,6 +143,13 @@ proc srsc_detailed_route {args} {
       $pass $pass_size $offset $mode $violations [expr {[clock seconds] - $start}]]
     incr pass
     if {$violations == 0} {
+      break
+    }
+    if {$best < 0 || $violations < $best} {
+      set best $violations
+      set stalled 0
+    } elseif {$::srsc_route_stall_passes > 0 && [incr stalled] >= $::srsc_route_stall_passes} {
+      puts "route passes: no new lowest count in $stalled passes, the run stops"
       break
     }
   }
