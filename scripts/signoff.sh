@@ -32,6 +32,9 @@ fi
 # compares the committed Liberty models with the ones just built
 check views make --no-print-directory -j 4 views VIEWS_THREADS=1
 
+# Final placement with the cells coloured by unit, for the run record
+check picture make --no-print-directory flow-image FLOW_IMAGE_ODB=6_final.odb
+
 # SIGNOFF_RECORD=1 writes runs/signoff.csv from this run
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
