@@ -544,7 +544,9 @@ It runs in rounds of a repair session (``flow/eco_repair.tcl``) and a routing se
 * Setup is repaired then, and hold after it with a margin of 12 ps beyond the 8 ps uncertainty at SS and FF, where the rest of the flow repairs hold to 10 ps.
 * Every cell that is neither new nor resized is locked during legalization, so only the ECO's own cells move, and every cell keeps the one site of padding on each side that every other detailed placement of the flow gives it.
 * Every net on a new, moved or resized cell, and every net whose pins changed (a removed buffer joins two nets), loses its wires; all other wires stay, the clock tree's among them.
-  The repair session does no global routing. In run r13 its incremental global routing (``global_route -start_incremental`` and ``-end_incremental`` around the edits) left the wire of ``net45279``, which no edit touched, with a via that odb's wire decoder could not read, and the router crashed on it; the same edits without the incremental global routing wrote 181,479 readable wires.
+  The repair session does no global routing, and runs without the allocator jemalloc that the stage preloads for the router.
+  In run r13 every repair session under make, which preloads it, wrote a database in which a wire of a net that no edit touched (``net45279``, then another) had a via that odb's wire decoder could not read, and the router or the global router crashed on it, with or without the incremental global routing around the edits; the two trial sessions run by hand without jemalloc, with the same edits, wrote 181,479 readable wires each.
+  The cause inside the tools has not been found.
 * The edited database is written, and the routing runs in an openroad process of its own (``flow/eco_route.tcl``).
   It routes the whole block globally with the grt stage's settings (about 25 seconds), which gives the new and touched nets their guides, and then reads every kept wire through odb's wire decoder in one more process (``flow/eco_wires.py``); a wire that can't be read sends the stage to the whole-block routing below.
   The router then runs one pass over the whole die in its incremental mode, which routes only the nets without wires, and then its own repair passes around violations (``flow/route_passes.tcl``), with one round of antenna repair.
@@ -552,7 +554,7 @@ It runs in rounds of a repair session (``flow/eco_repair.tcl``) and a routing se
   If the router still ends with violations, every signal wire is destroyed and the whole block routed again as up to run r12; the stage fails, and writes no database, if that also ends with any violation.
 * Fill goes back in, the database is written, and the next repair session reads it and extracts it again.
 * On the first round's extraction, the clock trims that the finish stage made alone up to run r12 come next: the clock-gate pads take the Vt flavour that brings their branch nearest the free registers, now that they are routed, and the port leaves are judged again. They change no wire, so the extraction stands.
-* While hold on that extraction is under 8 ps beyond the uncertainty (the hand-off's target of 6 ps, and 2 ps for the finish stage's swaps), or setup fails, a second round repairs setup and hold on the routed wires as extracted and routes its own touched nets in the same way.
+* The repair session can run again on the ECO's own routed wires while hold is under 8 ps beyond the uncertainty or setup fails (``eco_rounds``), but the stage runs one repair round and then only reports: in run r13 the second round (150 hold buffers on the first round's wires) routed incrementally to 59 violations, 47 of them shorts on M2 and M3, and then stalled, its passes taking no time, so the stage would have fallen back to routing the whole block and lost the repair again.
 
 Up to run r12 the stage destroyed every signal wire after its repair and routed the whole block again, which took 70 min to 1 h 40 min and rerouted the clock tree as well.
 The repair did not survive it: in run r12, hold went from -27.0 ps to the repair's margin of 10 ps on the route stage's extraction and came back at -10.3 ps once extracted after the reroute, and the finish stage's Vt swaps then brought it to +1.65 ps at FF, the smallest margin at sign-off.

@@ -168,13 +168,15 @@ proc eco_report_hold {label} {
 # makes the clock trims (flow/clock_vt.tcl) on the ECO's routed wires, with
 # the gate pads routed, and repairs again while hold is under eco_hold_floor
 # or setup fails, up to eco_rounds repairs; the last round only reports.
+# One repair round: in run r13 a second one (150 hold buffers on the first
+# round's wires) routed to 59 violations and stalled there.
 # Hold is repaired to eco_hold_margin beyond the 8 ps uncertainty at SS and
 # FF, where the rest of the flow repairs to its HOLD_SLACK_MARGIN of 10 ps.
 # The floor is the hand-off's hold target (+6 ps beyond the uncertainty at
 # every corner) and 2 ps for the finish stage's Vt swaps.
 set eco_hold_margin 12.0
 set eco_hold_floor 8.0
-set eco_rounds 2
+set eco_rounds 1
 set status $::env(RESULTS_DIR)/5_4_eco_status.txt
 file delete $status
 

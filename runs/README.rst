@@ -45,10 +45,14 @@ r11  2026-12-23  cff0680 (make signoff)      GDS, sign-off    +4.6       0      
 r12  2026-12-23  c29c372 (make)              detailed route   not timed  not timed  not timed  0         0       pass by pass, six passes, 1 h 25 min, 28.0 GB
 r12  2026-12-23  c29c372 (make)              ECO routing      +4.7       0          -10.3      -         0       whole block rerouted, seven passes, 32.6 GB
 r12  2026-12-23  4b001ec (make signoff)      GDS, sign-off    +4.7       0          +1.7       0         0       SIGNOFF PASS; every check passes; no swap
+r13  2026-12-24  4d160ac (make, fresh)       detailed route   not timed  not timed  not timed  0         0       as r12 in every stage; 1 h 57 min from clean
+r13  2026-12-24  3fbcc49, cdef5a2 (by hand)  ECO routing      +3.7       0          -0.4       -         0       touched nets only, four passes, 29.3 GB
+r13  2026-12-24  cdef5a2 (finish, by hand)   finish           +3.7       0          +3.6       0         0       flow view; delay IDFT gate in SLVT; not signed off
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  ======  ====================================
 
 Run r06 is the first to finish detailed routing and reach a GDS; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the extracted layout.
 The r03 and r04 clock-tree rows are trials whose repair was stopped. Their WNS and TNS are after setup repair, and the r04 hold figure is where hold repair stood when it was stopped.
+The r13 rows are a clean ``make route`` and trials of the ECO stage that routes only the nets that its repair touched (``runs/r13_make.rst``); its ECO row gives the stage's extraction of its one repair round after routing and the clock trims (setup at SS, hold the worst over SS and FF), run by hand with the stage's own sessions.
 The r12 rows are the route and ECO stages routed pass by pass (``flow/route_passes.tcl``) from r11's globally routed stamp, the machine's swap off; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func), and its ECO row the ECO stage's own extraction after its rerouting, before the finish stage's hold mending.
 The last two r11 rows give the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the first layout that passes both the sign-off command and the project's clock report (final database at 746bdfe); the last is the same make taken up at cff0680 from the finish stage's stamp, in which the sign-off and every project check passed together, the figures unchanged. Its ECO row gives the ECO stage's own extraction after its rerouting.
 The last r10 row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the first layout that passes the sign-off command; the r09 and r10 ECO rows give the ECO stage's own extraction after its rerouting.

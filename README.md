@@ -4,9 +4,9 @@ Sorrel-SRSC is the angle-delay SRS channel compressor of a 5G massive-MIMO baseb
 It takes one user port's channel estimate at a time (32 antenna ports by 64 frequency points, 16-bit I/Q, two samples per beat on a valid-only AXI4-Stream), turns it into 64 beams by a spatial DFT, corner-turns it through two ping-pong sets of four 256x128 SRAMs, transforms every beam into 64 delay taps, and reports the strongest taps of the first 32 delays with the matrix's total power on a second stream.
 It is one flat ASAP7 hard macro clocked at 1.0625 GHz (941 ps at SS), with eight `fakeram_256x128` macros, one matrix per 1,024 cycles and a fixed latency of 1,084 cycles.
 
-![Routed design, run r12](runs/r12_routed.png)
+![Final placement, run r13](runs/r13_placed.png)
 
-Run r12's final layout, drawn from its GDS with the signal layers M2 to M7 (`flow/gds_image.py`): the eight SRAMs in one row across the middle (white, no layout in the platform's model), the spatial DFT in the west behind the input pins, the delay IDFT above and below the SRAM row, power, top-K and output framer in the east before the output pins; clock, reset and scan pins are on the south edge. The placed picture with the units in colour is `runs/r07_placed.png` (run r07; later runs had the same stage inputs up to placement).
+Run r13's final placement (`make flow-image FLOW_IMAGE_ODB=6_final.odb`, trial database of `runs/r13_make.rst`), each cell coloured by the unit that it serves (`flow/layout_image.py` follows the netlist from the cells that carry a unit's name): the eight SRAMs in one row across the middle, the spatial DFT in the west behind the input pins, the corner turn between the SRAMs, the delay IDFT above and below the row, power, top-K and output framer in the east before the output pins; clock, reset and scan pins are on the south edge. Run r12's routed GDS picture is `runs/r12_routed.png`.
 
 ## Status
 
@@ -31,6 +31,12 @@ Every figure below is from run r12, final database from c29c372's flow, sign-off
 Closed in run r12: setup and hold at every corner in both modes, routing to 0 violations, drc, lvs, the electrical limits, the clock-pin slew, the port-register skew at every corner (the sign-off and the project's clock report), static drop with a margin under 2%, the size, the outline goal, the bench, coverage, mutants, equivalence, the four-state run, the Vt mix, the floorplan and scan check, the scan shift simulation through all 8 chains, and the router's memory on a 48 GB machine without swap (formerly `dr_memory`).
 Nothing is open in `signoff/pending`.
 
+**Open: the hand-off's hold margin and release 1.1.** Run r12's hold is met with +1.7 ps at FF, +2.6 ps at SS and +6.5 ps at TT beyond the 8 ps uncertainty, and hold inside a block reads 4 to 6 ps worse in flat timing, so release 1.1 targets at least +6 ps at every corner in both modes from one `make signoff` on a clean checkout.
+The cause is the ECO stage: up to run r12 it repaired hold on the route stage's extraction and then routed the whole block again, clock tree included, so hold came back at -10.3 ps and the finish stage's Vt swaps brought it only just above 0.
+Main's flow now routes only the nets that the ECO's repair touched, repairs hold to 12 ps, makes the clock trims before its last repair, and repairs again on its own routed wires while hold is under 8 ps (specification, section ECO stage; commits cefed2d to cdef5a2).
+Run r13 (`runs/r13_make.rst`) is a clean `make` to routing at 4d160ac and trials of that stage on its routed database. The incremental routing converged in one round (0 violations after four passes, 25 min, 29.3 GB), and a second round stalled at 59 violations, so the stage runs one; with the finish stage the flow's own extraction reads setup +3.66 ps and hold +3.64 ps at the worst of SS and FF, against +1.65 ps in run r12. That is short of the +6 ps target: the ECO's gate pad on the delay IDFT's clock gate, balanced at SS, leaves that branch about 22 ps late at FF. The sign-off was not run on it, and no `make` ran the changed ECO stage end to end.
+The figures in the table below stay run r12's until a `make signoff` from a clean checkout at main's flow has run; none has run yet.
+
 | Target | Specification | Measured (run r12 at 4b001ec, unless named) |
 |---|---|---|
 | Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +4.7 ps at SS in func (+252.7 ps at TT, +309.8 ps at FF); +1.37 ns at SS in shift |
@@ -44,7 +50,7 @@ Nothing is open in `signoff/pending`.
 | Vt mix | SLVT at most 35% of cells | 2.0% of 182,165 cells (`make vt-mix` on the final database) |
 | Clock tree | port registers within 30 ps of the mean; clock slew at most 60 ps at TT | port-register skew 20.7 ps at SS, 9.0 ps at TT, 14.8 ps at FF (sign-off, 136 registers); the project's clock report (138 registers): -20.7 to +17.4 ps at SS, -11.5 to +14.8 ps at FF, -7.7 to +9.0 ps at TT; clock-pin slew at TT 51.0 ps at most over 15,276 register pins, 31.0 ps at the SRAMs |
 | Static IR drop | at most 2% per rail, SRAMs at 3 mW | 1.25% on VSS, 1.19% on VDD, with the SoC's feed every 50 um |
-| Cells | about 165,000 as placed; at most 495,000 after synthesis, buffers and ties aside | 160,253 after synthesis (the size check passes), 182,165 placed |
+| Cells | about 165,000 as placed; at most 495,000 after synthesis, buffers and ties aside | 160,253 after synthesis, buffers and ties aside (the count that the size check judges), 182,165 placed |
 | Coverage | 90% of lines and branches | 100% of lines and branches, 34 unreachable case items left out with reasons |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 |
 | Scan | 8 balanced chains, every flop but the synchronizer's two | 8 chains of 1,909 or 1,910 flops, 15,274 of 15,276 flops (`make views`' scan description and the floorplan check); shift simulation passes on the final netlist inside `make signoff` at 4b001ec (3,852 shift cycles, every flop in place) |
@@ -53,6 +59,7 @@ Nothing is open in `signoff/pending`.
 | Power | (workload at the signed-off period) | 97.7 mW at TT on the workload, 1.13 mW of it leakage and 9.0 mW the clock network, each SRAM at 3 mW; leakage at SS 1.84 mW, 0.81 mW of it the standard cells (`make leakage` on run r11's final database, SRAMs at their single-corner 1.03 mW; not run on r12's) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (frozen, antenna, levels, faults and record not applicable in this run), with every project check passing in the same make at 4b001ec |
 
+Two cell counts after synthesis appear: the synthesised netlist has 166,883 instances, the eight SRAMs and 166,875 standard cells, and `runs/signoff.csv` records the standard cells as `synth_cells` (166,875); 6,620 of them are buffers and 2 are ties, and the 160,253 left are the count in the table, the one that the size check judges against its bar of buffers and ties aside. The figures were counted from the synthesised netlist (`1_2_yosys.v`) of run r13 at commit 4d160ac, which gives the same 160,253 as runs r07 to r12.
 The sign-off checks drc on a sample of windows (its note: 145 of 722); the rest of the die was not run through the deck.
 Paths that touch the SRAMs are estimates, since their timing views are typical only (the sign-off's note).
 The planned size was corrected at the RTL freeze: the first estimate was 52,000 cells, the first full synthesis measured three times it, and the design keeps 4 lanes at the planned rate, since the limits held the 4-lane throughput and latency (specification, section Sizing parameter).
