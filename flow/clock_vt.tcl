@@ -151,7 +151,7 @@ proc vt_port_registers {} {
     if {$side eq "endpoint"} {
       set paths [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
     } else {
-      set paths [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+      set paths [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 16 -unique_paths_to_endpoint]
     }
     foreach path $paths {
       set pin [get_property $path $side]

@@ -272,6 +272,8 @@ puts "Clock tree: $upsized clock buffers upsized for slew"
 # The sign-off holds every register on a port path to the window, so the
 # first and last flop of each scan chain and the reset synchronizer count
 # too; scan_en, free in the flow's SDC, would reach every flop and stays out.
+# Every start of an output's paths counts, since the synchronizer's second
+# stage gates the output stream behind the port registers.
 proc ::srsc_port_flops {} {
   set flops {}
   foreach path [find_timing_paths -from [get_ports {s_axis_* scan_in* rst_n}] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
@@ -280,7 +282,7 @@ proc ::srsc_port_flops {} {
       dict set flops [[sta::sta_to_db_inst [$pin instance]] getName] 1
     }
   }
-  foreach path [find_timing_paths -to [get_ports {m_axis_* scan_out*}] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -to [get_ports {m_axis_* scan_out*}] -path_delay max -group_path_count 100000 -endpoint_path_count 16 -unique_paths_to_endpoint] {
     set pin [get_property $path startpoint]
     if {![$pin is_top_level_port]} {
       dict set flops [[sta::sta_to_db_inst [$pin instance]] getName] 1

@@ -24,11 +24,13 @@ module srsc
   assign scan_out = 8'd0;
 
   logic rst;
+  logic output_enable;
 
   srsc_reset_sync u_reset_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .rst   (rst)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .rst           (rst),
+    .output_enable (output_enable)
   );
 
   // Input framer
@@ -197,6 +199,7 @@ module srsc
   srsc_out_framer u_out_framer (
     .clk               (clk),
     .rst               (rst),
+    .output_enable     (output_enable),
     .scan_en           (scan_en),
     .list_valid        (list_valid),
     .list_entry_valid  (list_entry_valid),

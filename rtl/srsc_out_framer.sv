@@ -3,12 +3,15 @@
 // noise floor times the factor, and the report goes out as a header beat followed by one beat
 // per survivor. The threshold takes two stages and is formed ahead of list_valid, because
 // list_tag, window_power and the back-end settings already hold the closing matrix's values
-// in the cycle before it. The header leaves three cycles after list_valid.
+// in the cycle before it. The header leaves three cycles after list_valid. The port
+// registers are followed by an AND with output_enable, which drops the stream as soon as
+// rst_n falls, because the core reset reaches the registers only two edges later.
 module srsc_out_framer
   import srsc_pkg::*;
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     output_enable,
   input  logic                     scan_en,
 
   input  logic                     list_valid,
@@ -182,29 +185,40 @@ module srsc_out_framer
       beat_index <= beat_index + 1'b1;
   end
 
+  logic        port_valid;
+  logic [63:0] port_data;
+  logic        port_user;
+  logic        port_last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      m_axis_tvalid <= 1'b0;
-      m_axis_tuser <= 1'b0;
-      m_axis_tlast <= 1'b0;
-      m_axis_tdata <= '0;
+      port_valid <= 1'b0;
+      port_user <= 1'b0;
+      port_last <= 1'b0;
+      port_data <= '0;
     end else if (report_header) begin
-      m_axis_tvalid <= 1'b1;
-      m_axis_tuser <= 1'b1;
-      m_axis_tlast <= survivor_count == 0;
-      m_axis_tdata <= {13'b0, missing_tlast, discarded, survivor_count, total_power};
+      port_valid <= 1'b1;
+      port_user <= 1'b1;
+      port_last <= survivor_count == 0;
+      port_data <= {13'b0, missing_tlast, discarded, survivor_count, total_power};
     end else if (beats_left != 0) begin
-      m_axis_tvalid <= 1'b1;
-      m_axis_tuser <= 1'b0;
-      m_axis_tlast <= beats_left == 1;
-      m_axis_tdata <= {21'b0, tap_word[beat_index]};
+      port_valid <= 1'b1;
+      port_user <= 1'b0;
+      port_last <= beats_left == 1;
+      port_data <= {21'b0, tap_word[beat_index]};
     end else begin
-      m_axis_tvalid <= 1'b0;
-      m_axis_tuser <= 1'b0;
-      m_axis_tlast <= 1'b0;
-      m_axis_tdata <= '0;
+      port_valid <= 1'b0;
+      port_user <= 1'b0;
+      port_last <= 1'b0;
+      port_data <= '0;
     end
   end
+
+  // Output stream, held at 0 from the fall of rst_n
+  assign m_axis_tvalid = port_valid & output_enable;
+  assign m_axis_tdata = port_data & {64{output_enable}};
+  assign m_axis_tuser = port_user & output_enable;
+  assign m_axis_tlast = port_last & output_enable;
 
   // A new list must not arrive while a report is under way, because it overwrites the buffer
   always_ff @(posedge clk) begin

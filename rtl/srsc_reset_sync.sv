@@ -1,10 +1,13 @@
 // Reset synchronizer. rst_n clears the first two stages asynchronously; two plain
 // flops follow, so that the core reset is asserted and released on clock edges
-// and both edges are timed like any other path.
+// and both edges are timed like any other path. The second stage also enables
+// the output stream: it falls with rst_n and rises two edges after rst_n does,
+// by which time the core reset has cleared the output registers.
 module srsc_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst
+  output logic rst,
+  output logic output_enable
 );
 
   logic sync_first;
@@ -28,5 +31,6 @@ module srsc_reset_sync (
   end
 
   assign rst = !hold_second;
+  assign output_enable = sync_second;
 
 endmodule

@@ -250,19 +250,25 @@ if {[llength $bare]} {
 }
 
 # Port registers: the ends of the paths from every input but the clock and
-# the starts of the paths to every output, scan-chain ends included
+# the starts of the paths to every output, scan-chain ends included. An output
+# has paths from its own register and from the reset synchronizer's second
+# stage, which gates the output stream, so every start is taken, not only the
+# worst. rst_n reaches the outputs through that stage's clear and is no register.
 foreach {group side} {input endpoint output startpoint} {
   if {$group eq "input"} {
     set ports [all_inputs -no_clocks]
     set paths [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
   } else {
     set ports [all_outputs]
-    set paths [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    set paths [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 16 -unique_paths_to_endpoint]
   }
   set registers {}
   set strays {}
   foreach path $paths {
     set pin [get_property $path $side]
+    if {$group eq "output" && [$pin is_top_level_port] && [get_full_name $pin] eq "rst_n"} {
+      continue
+    }
     if {![$pin is_top_level_port] && [dict exists $by_instance [get_full_name [$pin instance]]]} {
       dict set registers [dict get $by_instance [get_full_name [$pin instance]]] 1
     } else {

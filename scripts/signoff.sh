@@ -52,7 +52,25 @@ check clock make --no-print-directory clock-report CLOCK_ODB=$results/6_final.od
 
 tail -n 40 $out/command.log
 echo
+
+# Exit status: 0 only for SIGNOFF PASS and a PASS from every check
+status=0
 for verdict in "${verdicts[@]}"; do
   echo "signoff: $verdict"
+  case $verdict in
+    PASS*) ;;
+    *) status=1 ;;
+  esac
 done
-grep -h -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" $out/command.log | tail -n 1
+last=$(grep -h -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" $out/command.log | tail -n 1)
+if [ -z "$last" ]; then
+  echo "signoff: no verdict line in $out/command.log"
+  status=1
+else
+  echo "$last"
+  case $last in
+    "SIGNOFF PASS "*) ;;
+    *) status=1 ;;
+  esac
+fi
+exit $status
