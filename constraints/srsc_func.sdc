@@ -45,6 +45,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # release is retimed by the stages after them, so hold does not apply. The
 # port's budget counts from the mean clock arrival, so the bound holds the
 # 380 ps budget and the tree's latency (about 650 ps at SS) as well as the wire
-# to both clears. Two periods leave about 800 ps for that wire.
+# to both clears. Two periods leave about 800 ps for that wire. The second
+# stage also gates the output stream, so the bound reaches m_axis_* through
+# its clear as well, less their 425 ps budget.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1882
 set_false_path -hold -from [get_ports rst_n]
