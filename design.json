@@ -28,7 +28,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=settings", "+test=ties", "+test=gaps", "+test=framing",
                  "+test=reset", "+test=rounding", "+test=random", "+test=sensitivity",
-                 "+test=flush_reset", "+test=long_reset"]
+                 "+test=flush_reset", "+test=long_reset",
+                 "+test=reset_cut"]
   },
   "spec": "doc/specification.rst",
   "model": "model/srsc_model.py",

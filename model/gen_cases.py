@@ -1053,7 +1053,7 @@ def case_long_reset():
     # The rest of each cut report would have been sent while rst_n is low
     cut, lost, dropping, kept = reports
     for report, reset, release in ((cut, cut_line, release_one), (dropping, drop_line, release_two)):
-        assert report.beats_sent == reset + 3 - (report.last_input + model.LATENCY)
+        assert report.beats_sent == reset - (report.last_input + model.LATENCY)
         assert len(report.result.beats) - report.beats_sent >= 8
         assert report.last_input + model.LATENCY + len(report.result.beats) <= release
     assert lost.beats_sent == 0
@@ -1061,15 +1061,54 @@ def case_long_reset():
     assert any(dropping_last < line < drop_line for line in result.events("drop"))
     assert kept.settings == model.RESET_SETTINGS and kept.beats_sent == len(kept.result.beats)
     for reset, release in zip(resets, result.events("release")[1:]):
-        assert not [beat for beat in result.beats if reset + 3 <= beat.cycle <= release + 4]
+        assert not [beat for beat in result.beats if reset <= beat.cycle <= release + 4]
     builder.notes.append("cut reports: %d of %d and %d of %d beats" % (
         cut.beats_sent, len(cut.result.beats), dropping.beats_sent, len(dropping.result.beats)))
     return result
 
 
+# Case 12: resets that fall while a report is being sent
+
+def case_reset_cut():
+    """Reports of 16 taps cut by resets of six lines and of one line, two beats after the header and
+    at the header itself, then a report sent whole.
+
+    rst_n falls between clock edges, so the output stream must drop at once: nothing may be seen in a
+    cycle whose closing edge sees rst_n low, nor until the core reset has acted."""
+    builder = CaseBuilder("reset_cut", 1212)
+    rng = builder.rng
+
+    def user_beats():
+        return beats_of(random_matrix(rng, -20000, 20000))
+
+    start(builder)
+    cuts = []
+    for length, offset in ((6, 2), (1, 2), (1, 0)):
+        last = builder.matrix(user_beats())
+        reset = last + model.LATENCY + offset
+        builder.idle(reset - builder.next_line)
+        builder.reset(length)
+        builder.idle(4)
+        cuts.append((last, reset, offset))
+    last = builder.matrix(user_beats())
+
+    result = CaseResult(builder)
+    reports = result.reports
+    assert [report.last_input for report in reports] == [cut[0] for cut in cuts] + [last]
+    assert result.events("reset")[1:] == [cut[1] for cut in cuts]
+    for report, (_, reset, offset) in zip(reports, cuts):
+        assert report.settings == model.RESET_SETTINGS
+        assert len(report.result.beats) == 17
+        assert report.beats_sent == offset
+        assert not [beat for beat in result.beats if reset <= beat.cycle <= reset + 4]
+    assert reports[-1].beats_sent == 17
+    builder.notes.append("cut reports: %s beats of 17" % [report.beats_sent for report in reports[:-1]])
+    return result
+
+
 CASES = [case_workload, case_settings, case_ties, case_gaps, case_framing, case_reset,
          case_rounding, case_random, case_sensitivity,
-         case_flush_reset, case_long_reset]
+         case_flush_reset, case_long_reset, case_reset_cut]
 
 
 def main():

@@ -467,7 +467,7 @@ class StreamModel:
         if not rst_n:
             if not self.reset_low:
                 self.reset_low = True
-                self.cut(line + 3)
+                self.cut(line)
                 self.clear()
                 self.events.append((line, "reset"))
             return

@@ -203,8 +203,8 @@ def check_stream_reset():
     header = beats[0]
     assert header.cycle == first + 1023 + model.LATENCY
 
-    # Reset first low in line a: beats seen up to a + 2 survive
-    cut_at = header.cycle + 4 - 3
+    # Reset first low in line a: beats seen up to a - 1 survive
+    cut_at = header.cycle + 4
     lines_cut = lines + [(1, 0, 0, 0, 0)] * (cut_at - len(lines)) + [(0, 0, 0, 0, 0)]
     _, beats_cut = model.run_lines(lines_cut)
     assert [beat.cycle for beat in beats_cut] == [header.cycle + i for i in range(4)]

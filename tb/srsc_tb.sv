@@ -2,8 +2,8 @@
 
 // Sorrel-SRSC top-level testbench. It replays one case of tests/cases cycle by cycle and
 // checks every output beat, bit for bit and at its exact cycle, and the fixed latency of
-// every header. In each cycle the outputs are sampled at the falling edge, and the case's
-// next input line (rst_n included) is applied right after.
+// every header. In each cycle the case's next input line (rst_n included) is applied at the
+// falling edge, and the outputs are sampled just before the rising edge that closes the cycle.
 module srsc_tb;
 
   localparam int LATENCY = 1084;
@@ -75,8 +75,8 @@ module srsc_tb;
   int latency_max;
   int stall_cycles;
 
-  // rst_n of the last five input lines, the latest in bit 0
-  logic [4:0] reset_history;
+  // rst_n of the last six input lines, the latest in bit 0
+  logic [5:0] reset_history;
 
   real period_ns;
   real high_ns;
@@ -268,6 +268,18 @@ module srsc_tb;
     matched_beats = 0;
 
     for (int cycle = 0; cycle <= last_cycle; cycle++) begin
+      if (cycle < input_count)
+        stimulus = input_lines[cycle][INPUT_WIDTH-1:0];
+      else
+        stimulus = {1'b1, {(INPUT_WIDTH-1){1'b0}}};
+      rst_n = stimulus[67];
+      s_axis_tvalid = stimulus[66];
+      s_axis_tuser = stimulus[65];
+      s_axis_tlast = stimulus[64];
+      s_axis_tdata = stimulus[63:0];
+      reset_history = {reset_history[4:0], stimulus[67]};
+
+      #(low_ns);
       observed = {1'b0, m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata};
       if (cycle >= check_from) begin
         if (output_index < output_count && int'(output_lines[output_index][103:72]) == cycle) begin
@@ -285,24 +297,14 @@ module srsc_tb;
         if (m_axis_tvalid === 1'b1 && m_axis_tuser === 1'b1)
           note_header(cycle);
 
-        // A reset from cycle a to r-1 holds the core from edge a+2 to edge r+3, so every output
-        // seen from cycle a+3 to r+4 must be 0, whatever the case file expects
-        quiet_in_reset : assert (reset_history[4:2] == 3'b111 || observed === '0)
-          else report_problem($sformatf("RESET cycle %0d: output %017h while the core is held in reset", cycle, observed));
+        // A reset from cycle a to r-1 holds the core from edge a+2 to edge r+3, and rst_n itself
+        // holds the output stream from its fall, so every output seen from cycle a to r+4 must
+        // be 0, whatever the case file expects
+        quiet_in_reset : assert (reset_history == 6'b111111 || observed === '0)
+          else report_problem($sformatf("RESET cycle %0d: output %017h while rst_n or the core reset holds the stream", cycle, observed));
       end
 
-      if (cycle < input_count)
-        stimulus = input_lines[cycle][INPUT_WIDTH-1:0];
-      else
-        stimulus = {1'b1, {(INPUT_WIDTH-1){1'b0}}};
-      rst_n = stimulus[67];
-      s_axis_tvalid = stimulus[66];
-      s_axis_tuser = stimulus[65];
-      s_axis_tlast = stimulus[64];
-      s_axis_tdata = stimulus[63:0];
-      reset_history = {reset_history[3:0], stimulus[67]};
-
-      #(low_ns) clk = 1'b1;
+      clk = 1'b1;
       #(high_ns) clk = 1'b0;
     end
 
