@@ -1,16 +1,14 @@
 # Clock Vt trims on an extracted routed block, shared by the ECO stage
-# (flow/eco.tcl), which makes them before its last timing repair, and the
-# finish stage (flow/finish_vt.tcl), which makes them again on the ECO's last
-# extraction. They change only Vt flavours of clock cells of the same outline,
-# so no wire changes. The caller has read the parasitics and the constraints.
-#
-# Until run r12 the finish stage alone made them, after the ECO's hold repair:
-# the clock arrivals that they move then reached sign-off without a hold
-# repair behind them.
+# (flow/eco_repair.tcl) and the finish stage (flow/finish_vt.tcl). The ECO
+# stage swaps the late port leaves ahead of its one timing repair; once that
+# repair is routed, it makes both trims on its own extraction and repairs no
+# more. The finish stage makes them again on its own extraction. They change
+# only Vt flavours of clock cells of the same outline, so no wire changes.
+# The caller has read the parasitics and the constraints.
 
 # Clock-gate pads
 # The ECO stage pads a clock gate whose branch its extraction reads early with
-# an RVT BUFx4 (flow/eco.tcl), and can only estimate the pad's delay before it
+# an RVT BUFx4 (flow/eco_repair.tcl), and can only estimate the pad's delay before it
 # is routed. Run r11's ECO stage estimated +19.4 ps at SS for the delay IDFT's
 # gate, and its extraction after the rerouting read +40.3 ps (563.2 to
 # 603.5 ps, against 587.4 ps for the free registers); at FF that branch stood

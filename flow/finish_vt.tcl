@@ -113,8 +113,9 @@ foreach round {1 2} {
 }
 
 # Clock-gate pads and late port registers (flow/clock_vt.tcl). The ECO
-# stage makes the same trims before its last repair, so here they change
-# something only where its last routing moved a branch.
+# stage makes the same trims on its own routed wires after its repair, so
+# here they change something only where this stage's extraction or the swaps
+# above move a branch.
 source [file join [file dirname [file normalize [info script]]] clock_vt.tcl]
 lassign [clock_vt_pads] pad_swaps padded_gates
 lappend swapped {*}$pad_swaps
