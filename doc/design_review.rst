@@ -6,7 +6,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 They worked concrete cases through it step by step (ordinary operation, limits, errors and mode changes, area, pins, timing and power budgets) and reported only faults that they could show with a failing case.
 A second reading of the plan gave R13 to R15.
 Every finding has been fixed in the specification, and each is covered by the test case or run in its last column.
-The cases are those of the specification's verification section (workload, settings, ties, gaps, framing, reset, rounding, random, sensitivity, flush_reset, long_reset).
+The cases are those of the specification's verification section (workload, settings, ties, gaps, framing, reset, rounding, random, sensitivity, flush_reset, long_reset, reset_cut).
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,10 @@ The cases are those of the specification's verification section (workload, setti
    * - R13
      - ``rst_n`` falling just before a clock edge reaches some output flops through the reset tree before the edge and the valid flop after it, so the neighbour sees a valid beat with partly cleared data, and no timing check covers the event
      - Serious
-     - Two plain flops follow the synchronizer stages, so the core sees the assertion on a clock edge too and the path is timed
-     - reset, flush_reset, four-state run
+     - Two plain flops follow the synchronizer stages, so the core sees the assertion on a clock edge too and the path is timed.
+       The output registers then reach their reset only two edges after ``rst_n`` falls, so they drive the pins through an AND gate with the second synchronizer stage, which holds the stream at 0 from the fall of ``rst_n`` until the core reset has cleared them.
+       A fall of ``rst_n`` within that gate path's delay before an edge can still show a partly cleared beat at that edge, which a neighbour on the same ARESETn does not take, since ``rst_n`` is low there
+     - reset, long_reset, reset_cut, flush_reset, the bench's ``quiet_in_reset`` from cycle a, four-state run
    * - R14
      - One beam holding a strong tone at a single delay sums four aligned samples in the radix-4 stage to about 80,000, which a 16-bit multiplier input cannot hold, so the tap comes out near half its value while a model with the same widths agrees
      - Serious

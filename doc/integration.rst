@@ -187,6 +187,7 @@ Clock
 =====
 
 ``clk`` has a period of 941 ps in operation and 10 ns in scan shift, with a 50% duty cycle, on which the clock gates' latches rely.
+``clk`` may be stopped low between rising edges, since every rule counts rising edges.
 The tree is built inside the block from the pin in the middle of the south edge.
 The insertion delay below is each register's latency from ``clk``, the midpoint of its early and late arrival with the 5% derates, from the clock report on run r11 with the sign-off's extraction.
 
@@ -248,8 +249,8 @@ With ``rst_n`` low from cycle a to cycle r-1, the ports behave as follows (the e
 ======================  =============================================================================
 Cycles                  At the ports
 ======================  =============================================================================
-up to a+2               The output stream goes on normally, and a report being sent stops after the beat of cycle a+2, without ``m_axis_tlast``.
-a+3 until new reports   ``m_axis_tvalid`` is 0, and so are ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast``.
+up to a-1               The output stream goes on normally, and a report being sent stops after the beat of cycle a-1, without ``m_axis_tlast``.
+a until new reports     ``m_axis_tvalid`` is 0, and so are ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast``, from the fall of ``rst_n``.
 up to r+3               Every input beat is ignored.
 r+4                     The first input beat is accepted, as beat 0 of a matrix or as a settings beat.
 ======================  =============================================================================

@@ -4,6 +4,7 @@ Sorrel-SRSC interface
 
 Sorrel-SRSC takes channel-estimate matrices on a stream at its west edge and sends one report per matrix on a stream at its east edge.
 Both streams are valid-only AXI4-Stream with 64-bit data and no ``tready``, one beat per cycle, because the slot scheduler relies on a fixed latency.
+``rst_n`` is the ARESETn of both streams.
 This description gives everything that is seen at the ports, and when, so that the block can be verified from it.
 The arithmetic behind the reported values is in the Sorrel-SRSC specification.
 
@@ -86,6 +87,7 @@ Ports
      - Last beat of a report
 
 Every stream port is registered at its edge.
+The output registers drive their pins through an AND gate with the reset synchronizer's second stage, so that the output stream drops as soon as ``rst_n`` falls (section Reset).
 While ``m_axis_tvalid`` is 0, ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` are 0.
 While ``s_axis_tvalid`` is 0, the other input stream signals are ignored and may hold any value.
 
@@ -230,6 +232,7 @@ Reset
 -----
 
 ``rst_n`` is asynchronous and active low, and it resets the whole block, which has one clock domain.
+``rst_n`` must stay low across at least one rising edge of ``clk``.
 With ``rst_n`` low from cycle a to cycle r-1:
 
 .. list-table::
@@ -238,17 +241,17 @@ With ``rst_n`` low from cycle a to cycle r-1:
 
    * - Cycles
      - Seen at the ports
-   * - Up to and including a+2
+   * - Up to and including a-1
      - The output stream continues normally.
-   * - From a+3 until new reports come
-     - ``m_axis_tvalid`` is 0.
+   * - From a until new reports come
+     - ``m_axis_tvalid`` is 0, and so are ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast``. They fall with ``rst_n``, without waiting for a clock edge.
    * - Up to and including r+3
      - Every input beat is ignored, and no input beat from before r+4 reaches a report or the settings.
    * - r+4
-     - The first cycle in which a beat is accepted, as beat 0 of a matrix or as a settings beat.
+     - The first cycle in which a beat is accepted, as beat 0 of a matrix or as a settings beat. A source on the same reset must hold ``s_axis_tvalid`` at 0 until cycle r+4.
 
-A reset loses every matrix whose header has not been sent by cycle a+2, every partial matrix, the pending settings (which return to their reset values), a pending discard flag and a drop in progress.
-A report that is being sent stops after the beat of cycle a+2, without ``m_axis_tlast``.
+A reset loses every matrix whose header has not been sent by cycle a-1, every partial matrix, the pending settings (which return to their reset values), a pending discard flag and a drop in progress.
+A report that is being sent stops after the beat of cycle a-1, without ``m_axis_tlast``.
 The beats sent before the cut are valid and complete.
 A reset of one cycle (r = a+1) has the same effect.
 The cycle counts hold when ``rst_n`` changes away from the rising edge of ``clk``, as the testbench drives it.

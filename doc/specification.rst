@@ -313,6 +313,8 @@ There is one clock, ``clk``, and one reset, ``rst_n``, which is asynchronous and
 The second plain flop gives the synchronous, active-high core reset ``rst``, so the core sees both edges of the reset on clock edges, and both are timed like any other path.
 Only the two asynchronously cleared stages see ``rst_n``.
 Every other flop resets synchronously from ``rst`` or has no reset, which is the case for the data-path registers.
+The core reset reaches the output registers only at the second edge after ``rst_n`` falls, so the output stream goes through an AND gate with the second cleared stage (``output_enable``) between those registers and the pins.
+That stage falls with ``rst_n`` and rises two edges after ``rst_n`` rises, by which time the core reset has cleared the output registers, so the stream is 0 from the fall of ``rst_n`` on, also after a reset of one cycle.
 
 Cycle i is the interval that ends at rising edge i.
 An input of cycle i is sampled at edge i, and an output seen in cycle j was set at edge j-1.
@@ -321,13 +323,13 @@ With ``rst_n`` low from cycle a to cycle r-1 and high again in cycle r:
 ==============  ==========================================================================
 Cycle or edge   What happens
 ==============  ==========================================================================
-cycle a         ``rst_n`` falls and clears the two synchronizer stages at once
+cycle a-1       the last cycle with normal outputs
+cycle a         ``rst_n`` falls and clears the two synchronizer stages at once, and the output stream is 0 from here until new reports come
 edges a, a+1    the two plain flops carry the assertion to ``rst``
-cycle a+2       the last cycle with normal outputs
-edge a+2        the first edge that resets the core
-cycle a+3       ``m_axis_tvalid`` is low from here until new reports come
+edge a+2        the first edge that resets the core, output registers included
 cycle r         ``rst_n`` rises
 edges r to r+3  the four flops carry the release to ``rst``
+edge r+1        the second stage is set again and opens the output gate, behind output registers that the core reset holds at 0
 edge r+3        the last edge that resets the core, so the input of cycle r+3 is ignored
 cycle r+4       the first beat accepted, as beat 0 of a matrix or as a settings beat
 ==============  ==========================================================================
@@ -385,7 +387,7 @@ Routing          M1 to M7 for signals
 
 The sign-off modes hold ``scan_en`` by case analysis.
 The flow's own SDC leaves ``scan_en`` free, so that timing repair also sees the shift paths through the clock gates, which it would otherwise not time.
-Every port register and the reset synchronizer's plain flops are constrained like any other path, and ``rst_n`` itself enters only the asynchronous clear of the two synchronizer stages.
+Every port register and the reset synchronizer's plain flops are constrained like any other path, and ``rst_n`` itself enters only the asynchronous clear of the two synchronizer stages, through the second of which it also reaches the output stream's gates, under the same maximum delay.
 The constraints of each mode are written by clock and by interface, and every exception carries its reason beside it.
 
 The port budgets count from the mean clock arrival at our registers (interface description, section Timing budgets).
@@ -453,7 +455,7 @@ Pins
      - 0
 
 Bit 0 of each bus is the southmost pin of its edge, which is the order agreed with both neighbours.
-67 pins along 143 µm is a pitch of about 2.1 µm, far above the routing pitch.
+The 67 pins of each stream stand 0.96 µm apart, centred on its edge (y 61.356 to 124.716 µm), which is 20 M4 tracks.
 The clock pin sits in the middle of the south edge.
 
 Power grid
@@ -623,7 +625,7 @@ Critical paths
    * - Accumulators
      - Carry-save, then a final add in the next stage
    * - Ports
-     - Registered at the edge, with the margins derived above
+     - Registered at the edge, with the margins derived above, and the output stream gated by the reset synchronizer's second stage
 
 Verification
 ============
@@ -631,7 +633,8 @@ Verification
 A Python reference model, exact in integers, implements this document and gives the expected output beats of every test case, with their cycles.
 Its generator writes the cases into tests/cases/, each file saying that it is generated.
 The self-checking SystemVerilog testbench is written from this document and the interface description, independently of the RTL.
-It replays every case through Verilator, checks every output beat bit for bit, checks the fixed latency of every header, checks that the output data are 0 while ``m_axis_tvalid`` is low, asserts that every output is 0 while the core is held in reset, and asserts that no two top-K candidate groups come in consecutive cycles.
+It applies each input line at the falling edge of ``clk`` and samples the outputs just before the rising edge that closes the cycle, which is what the neighbour sees.
+It replays every case through Verilator, checks every output beat bit for bit, checks the fixed latency of every header, checks that the output data are 0 while ``m_axis_tvalid`` is low, asserts that every output is 0 from the first cycle whose closing edge sees ``rst_n`` low until the core reset is released, and asserts that no two top-K candidate groups come in consecutive cycles.
 
 .. list-table::
    :header-rows: 1
@@ -661,6 +664,8 @@ It replays every case through Verilator, checks every output beat bit for bit, c
      - A one-cycle reset in each of the 40 cycles before a header is due, each followed at once by a matrix, so that no stale sample of the delay IDFT's side band survives a reset
    * - long_reset
      - Two resets held longer than the rest of the report that each one cuts, with a beat offered in every cycle: one in mid-matrix with the matrix before in the back end, and one during a drop with a settings beat pending
+   * - reset_cut
+     - Reports of 16 taps with the reset settings, cut by a reset of six cycles and one of one cycle that fall two beats after the header, and by a one-cycle reset that falls in the header's cycle, then a report sent whole
 
 The sign-off's mutant draw on commit c21fc45 catches 28 of 30 mutants over all modules and 19 of 20 in control logic.
 The three that survive look functionally equivalent, and no stimulus can show them: the delay IDFT's clock-gate enable stuck at 1 (after a flush its inputs are constant, so the extra edges reload the values already held, and stale samples move only with their valid bit low), and two changes to the ``read_index == 0`` term that loads the back-end settings copy of set A (the set's write-side record cannot change for at least 1,024 cycles after its read phase starts, so a copy at another read index writes the same value, and a copy one cycle late still comes about 24 cycles before its first use).
@@ -722,11 +727,12 @@ Acceptance cannot be seen at the ports, which have no ``tready``, so a beat that
        In long_reset, cycles 2,123 to 2,146, 64 beats into a matrix, with the matrix before in the back end
      - The model loses the partial matrix, the matrices in the back end and the pending settings, and any beat of theirs that comes out is a mismatch
    * - Reset in mid-report
-     - In reset, cycle 3,559 cuts the report whose header came in cycle 3,553 after 9 of its 17 beats.
-       In long_reset, cycles 2,123 to 2,146 cut the report of cycle 2,118 after 8 of 17 beats, and cycles 4,261 to 4,276 cut the report of cycle 4,258 after 6 of 17 beats
-     - The beats up to cycle a+2 are compared bit for bit, the last one without ``tlast``. In long_reset the rest of each report would have come while ``rst_n`` is still low
+     - In reset, cycle 3,559 cuts the report whose header came in cycle 3,553 after 6 of its 17 beats.
+       In long_reset, cycles 2,123 to 2,146 cut the report of cycle 2,118 after 5 of 17 beats, and cycles 4,261 to 4,276 cut the report of cycle 4,258 after 3 of 17 beats.
+       In reset_cut, cycles 2,119 to 2,124 cut the report of cycle 2,117 and cycle 4,238 the report of cycle 4,236 after 2 of 17 beats, and cycle 6,350 loses the report due in that cycle
+     - The beats up to cycle a-1 are compared bit for bit, the last one without ``tlast``. In long_reset the rest of each report would have come while ``rst_n`` is still low
    * - Output quiet in reset
-     - Every run and every reset, cycles a+3 to r+4
+     - Every run and every reset, cycles a to r+4
      - The assertion ``quiet_in_reset`` fails the run when any output is not 0 in these cycles, whatever the expected beats say
    * - No beat taken in reset
      - In reset, a beat in every cycle of the resets at cycles 0 and 1,435, data beats in cycles r to r+3 after both, and settings beats in cycles 3,560 to 3,563.
@@ -736,6 +742,7 @@ Acceptance cannot be seen at the ports, which have no ``tready``, so a beat that
      - In reset, data beat 0 in cycles 10 and 3,564 and a settings beat in cycle 1,445.
        In long_reset, data beat 0 in cycles 2,151 and 4,281.
        In flush_reset, data beat 0 in cycle r+4 after each of its 40 one-cycle resets.
+       In reset_cut, data beat 0 in cycle 10 and in cycle r+4 after each of its three resets.
        In every other run, a settings beat in cycle 10
      - The matrix that starts there is reported at the fixed latency, with the settings of that beat or the reset values
    * - State lost in reset
@@ -749,6 +756,9 @@ With the reset taken out of the output registers of ``srsc_out_framer``, ``quiet
 It still failed long_reset when that case's expected beats were edited to hold the two beats that the copy sent in reset, so it does not rest on the model.
 With the drop state of ``srsc_in_framer`` kept through a reset, long_reset failed, because the matrix after its second reset was dropped and its report never came, and the ten other runs passed.
 On the frozen RTL the eleven runs pass and reach 727 of 727 lines and 227 of 227 branches in the sign-off's coverage check, as the ten did.
+
+reset_cut, the bench's sampling at the closing edge and ``quiet_in_reset`` from cycle a came with the output stream's gate.
+On the RTL without the gate (commit 7facc35) and this bench, ``make bench`` failed reset, long_reset and reset_cut, for example with ``RESET cycle 2119: output 400000064fae6008f while rst_n or the core reset holds the stream`` (tap beat 2 of the first cut report), and the nine other runs passed; with the gate the twelve pass.
 
 Checks of the project's own scripts
 -----------------------------------

@@ -83,9 +83,10 @@ Main has moved on since release 1.0: from commit c29c372 the route and ECO stage
 
 ## RTL freeze
 
-The RTL is frozen at commit 775d495, the last commit that changed it.
+The RTL was frozen at commit 775d495.
 The bench, coverage, mutants and the sign-off's logic checks pass on it, and run r06 took it to a routed GDS and a whole sign-off run without a finding in the RTL (its misses are in timing, clock slew, drop and routing). The size check passes against the corrected plan, and the worst setup path of r06 (in the top-K list) is taken up by sizing its scan flop in the flow, so no report calls for an RTL change.
 From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
+The one change since is commit d151a5e: the output stream went on for three cycles with `rst_n` low, against the AXI4-Stream rule that TVALID is low during reset, so the output registers now drive their pins through an AND gate with the reset synchronizer's second stage (case reset_cut, design review R13).
 
 ## Running it
 
@@ -107,6 +108,7 @@ A rehearsal of `.ci/run` at commit 232fdd2 on a clean clone with an empty HOME g
 Earlier rehearsals on a machine about half as fast were over the aim: 28 min 29 s at 2afb117 beside the finish stage of a `make signoff` (28 min 39 s at 36afd11 beside an ECO routing run, 32 min 49 s at 36aac85, 39 min 21 s before the steps ran side by side). The flow step takes most of the time: synthesis, floorplan and global placement took 29 min 24 s in the 2afb117 rehearsal and 19 min 1 s in run r08 on an otherwise idle machine of that kind; the early sign-off after them takes 1.5 to 3.5 min.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/srsc.toml` and the project's own checks on the final database, and ends with each verdict.
+It exits 1 when any check fails or when the sign-off's last verdict line is missing or is not `SIGNOFF PASS`.
 It runs outside CI. Run r10 on a machine of this kind (15 cores, 48 GB) added up to about 4 h from a clean checkout: 53 min to global routing, 51 min of detailed routing, 69 min for the ECO stage, which repairs and then routes the whole block again, 12 min for the finish, 9 min for the views, 37 min for `signoff run` at 12 jobs and 7 min for the project's checks. Run r11, on a machine about half as fast, took 3 h 36 min through routing (r10: 1 h 44 min), 1 h 38 min for the ECO stage, and 2 h 7 min from the ECO stage's stamp to the end (finish, views, 71 min of `signoff run` at 12 jobs, and the project's checks), more than one session in all; a run resumes from the content-keyed stages in `build/`. Run r12, on r11's machine with its swap turned off, took 1 h 27 min for the route stage and 1 h 40 min for the ECO stage (a CI rehearsal ran beside it), whose router passes peaked at 28.0 GB and 32.6 GB, where run r11's peaked at 47.6 and 47.8 GB; a 48 GB machine without swap runs them (`runs/r12_make.rst`).
 
 Other targets:
