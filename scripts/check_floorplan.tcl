@@ -280,7 +280,8 @@ foreach inst [$block getInsts] {
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
     continue
   }
-  set synchronizer [regexp {u_reset_sync\.sync_(first|second)} [$inst getName]]
+  # The synchronizer's stages are the cleared flops of u_reset_sync
+  set synchronizer [expr {[string match u_reset_sync.* [$inst getName]] && [string match DFFASRHQN* [$master getName]]}]
   if {$synchronizer && [dict exists $on_chain [$inst getName]]} {
     fail "synchronizer stage [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
   } elseif {!$synchronizer && ![dict exists $on_chain [$inst getName]]} {
