@@ -5,6 +5,7 @@
     "rtl/srsc_round_sat.sv",
     "rtl/srsc_clock_gate.sv",
     "rtl/srsc_reset_sync.sv",
+    "rtl/srsc_output_gate.sv",
     "rtl/srsc_sram_256x128.sv",
     "rtl/srsc_cmul.sv",
     "rtl/srsc_in_framer.sv",

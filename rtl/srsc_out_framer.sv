@@ -214,11 +214,18 @@ module srsc_out_framer
     end
   end
 
-  // Output stream, held at 0 from the fall of rst_n
-  assign m_axis_tvalid = port_valid & output_enable;
-  assign m_axis_tdata = port_data & {64{output_enable}};
-  assign m_axis_tuser = port_user & output_enable;
-  assign m_axis_tlast = port_last & output_enable;
+  // Output stream, held at 0 from the fall of rst_n. The gates are kit cells, so
+  // that synthesis maps the rest of the block as it would without them. Bits 63:51
+  // are 0 in both beat formats and need no gate.
+  srsc_output_gate #(
+    .WIDTH (54)
+  ) u_output_gate (
+    .data    ({port_last, port_user, port_valid, port_data[50:0]}),
+    .enable  (output_enable),
+    .gated   ({m_axis_tlast, m_axis_tuser, m_axis_tvalid, m_axis_tdata[50:0]})
+  );
+
+  assign m_axis_tdata[63:51] = port_data[63:51];
 
   // A new list must not arrive while a report is under way, because it overwrites the buffer
   always_ff @(posedge clk) begin

@@ -25,7 +25,9 @@ rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["fi
 
 rm -f "$work/srsc_fourstate.vvp"
 if ! iverilog -g2012 -gsupported-assertions -o "$work/srsc_fourstate.vvp" -s srsc_fourstate_tb \
-    tb/fakeram_256x128.sv tb/cells/ICGx1_ASAP7_75t_R.sv $rtl tb/srsc_fourstate_tb.sv \
+    tb/fakeram_256x128.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+    "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
+    $rtl tb/srsc_fourstate_tb.sv \
     > "$work/build.log" 2>&1; then
   grep -v 'sorry: constant selects' "$work/build.log" | head -n 20
   echo "FOURSTATE FAIL: Icarus could not build the RTL (log in $work/build.log)"
