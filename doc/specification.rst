@@ -58,7 +58,7 @@ Every stage after the input framer moves four samples per cycle, so every stage 
      - Threshold, survivor count, header beat, tap beats
      - 1 beat per cycle
 
-The shared modules are ``srsc_pkg`` (parameters and the settings record), ``srsc_round_sat`` (add-then-shift and saturation), ``srsc_cmul`` (pipelined complex multiply by a Q1.14 twiddle), ``srsc_sram_256x128`` (wrapper of the macro), ``srsc_clock_gate`` (wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) and ``srsc_reset_sync`` (the reset synchronizer).
+The shared modules are ``srsc_pkg`` (parameters and the settings record), ``srsc_round_sat`` (add-then-shift and saturation), ``srsc_cmul`` (pipelined complex multiply by a Q1.14 twiddle), ``srsc_sram_256x128`` (wrapper of the macro), ``srsc_clock_gate`` (wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``), ``srsc_reset_sync`` (the reset synchronizer) and ``srsc_output_gate`` (one ``AND2x2_ASAP7_75t_R`` for each output bit that can be 1, enabled by the synchronizer's second stage).
 The top module is ``srsc``.
 
 Within a frequency point the 32 samples come in port order p = h + 8v + 16·pol (h from 0 to 7 horizontally, v and pol from 0 to 1).
@@ -314,6 +314,7 @@ The second plain flop gives the synchronous, active-high core reset ``rst``, so 
 Only the two asynchronously cleared stages see ``rst_n``.
 Every other flop resets synchronously from ``rst`` or has no reset, which is the case for the data-path registers.
 The core reset reaches the output registers only at the second edge after ``rst_n`` falls, so the output stream goes through an AND gate with the second cleared stage (``output_enable``) between those registers and the pins.
+The gates are kit cells (``srsc_output_gate``), because as RTL they changed how synthesis mapped the whole block (171,091 cells, against 166,937 with the cells, which put the starting utilization over 46.5%).
 That stage falls with ``rst_n`` and rises two edges after ``rst_n`` rises, by which time the core reset has cleared the output registers, so the stream is 0 from the fall of ``rst_n`` on, also after a reset of one cycle.
 
 Cycle i is the interval that ends at rising edge i.
