@@ -144,3 +144,5 @@ Other targets:
 | `views/` | the Liberty models at SS and FF that the release hands over, written by `make views` (run r12) and compared with each run's own by the sign-off |
 | `doc/` | specification, interface description, design review, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
+
+Four scripts in `flow/` are outside `make` and CI, kept for the runs that used them: `clock_slew_eco.tcl`, the clock-slew step that run r06 ran on run r05's globally routed database (commit a7628db); `cts_trial.tcl`, the tree-builder trials behind the clock tree's cluster settings (commit 2e31408); `gds_image.py`, which drew the GDS pictures of runs r06 to r12 (run r12's landed at commit 4d160ac); and `power_sources.tcl`, which writes the supply points of `signoff/srsc.toml` from a floorplan and runs again only when the outline changes.
