@@ -46,7 +46,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # port's budget counts from the mean clock arrival, so the bound holds the
 # 380 ps budget and the tree's latency (about 650 ps at SS) as well as the wire
 # to both clears. Two periods leave about 800 ps for that wire. The second
-# stage also gates the output stream, so the bound reaches m_axis_* through
-# its clear as well, less their 425 ps budget.
+# stage also gates the output stream, but the timer does not trace through a
+# clear pin, so the bound does not reach m_axis_*; the integration notes give
+# that drop's delay.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1882
 set_false_path -hold -from [get_ports rst_n]

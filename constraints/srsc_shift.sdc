@@ -34,8 +34,7 @@ set_output_delay {*}$outside -max 3000 [get_ports {m_axis_* scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {m_axis_* scan_out*}]
 
 # Asynchronous reset, as in functional mode: rst_n only clears the two
-# synchronizer stages, whose release is retimed, so hold does not apply, and
-# reaches m_axis_* through the second stage's clear. The
+# synchronizer stages, whose release is retimed, so hold does not apply. The
 # bound holds the tester's 3 ns budget and the tree's latency as well as the
 # wire, so it is half the shift period.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 5000

@@ -388,7 +388,7 @@ Routing          M1 to M7 for signals
 
 The sign-off modes hold ``scan_en`` by case analysis.
 The flow's own SDC leaves ``scan_en`` free, so that timing repair also sees the shift paths through the clock gates, which it would otherwise not time.
-Every port register and the reset synchronizer's plain flops are constrained like any other path, and ``rst_n`` itself enters only the asynchronous clear of the two synchronizer stages, through the second of which it also reaches the output stream's gates, under the same maximum delay.
+Every port register and the reset synchronizer's plain flops are constrained like any other path, and ``rst_n`` itself enters only the asynchronous clear of the two synchronizer stages, through the second of which it also reaches the output stream's gates. The timer does not trace through a clear pin, so that path has no check, and its delay is measured apart (integration notes, section Reset).
 The constraints of each mode are written by clock and by interface, and every exception carries its reason beside it.
 
 The port budgets count from the mean clock arrival at our registers (interface description, section Timing budgets).
