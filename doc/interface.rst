@@ -255,7 +255,7 @@ A report that is being sent stops after the beat of cycle a-1, without ``m_axis_
 The beats sent before the cut are valid and complete.
 A reset of one cycle (r = a+1) has the same effect.
 The cycle counts hold when ``rst_n`` changes away from the rising edge of ``clk``, as the testbench drives it.
-An edge of ``rst_n`` close to a rising edge may be taken one cycle later.
+An edge of ``rst_n`` close to a rising edge may be taken one cycle later, and the fall of the output stream, which takes about 0.4 ns in the layout, may be seen one cycle later too (integration notes, section Reset).
 
 What is left free
 =================

@@ -48,10 +48,14 @@ r12  2026-12-23  4b001ec (make signoff)      GDS, sign-off    +4.7       0      
 r13  2026-12-24  4d160ac (make, fresh)       detailed route   not timed  not timed  not timed  0         0       as r12 in every stage; 1 h 57 min from clean
 r13  2026-12-24  3fbcc49, cdef5a2 (by hand)  ECO routing      +3.7       0          -0.4       -         0       touched nets only, four passes, 29.3 GB
 r13  2026-12-24  cdef5a2 (finish, by hand)   finish           +3.7       0          +3.6       0         0       flow view; delay IDFT gate in SLVT; not signed off
+r14  2026-12-24  d47b4c1 (make signoff)      global route     -10.7      not read   not read   0         -       fresh clone; output gates as kit cells; 49 min
+r14  2026-12-24  d47b4c1 (make signoff)      ECO routing      +1.1       0          -1.9       -         0       1,558 hold buffers, touched nets only, 34 min
+r14  2026-12-24  d47b4c1 (make signoff)      finish           +3.4       0          +2.2       0         0       flow view; delay IDFT gate in SLVT
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  ======  ====================================
 
 Run r06 is the first to finish detailed routing and reach a GDS; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the extracted layout.
 The r03 and r04 clock-tree rows are trials whose repair was stopped. Their WNS and TNS are after setup repair, and the r04 hold figure is where hold repair stood when it was stopped.
+The r14 rows are one ``make signoff`` from a fresh clone with an empty ``build/`` (``runs/r14_make.rst``); its global-route row is the stage's own last line, its ECO row the stage's extraction after routing and the clock trims (setup at SS, hold the worst over SS and FF), and its finish row the flow's own view.
 The r13 rows are a clean ``make route`` and trials of the ECO stage that routes only the nets that its repair touched (``runs/r13_make.rst``); its ECO row gives the stage's extraction of its one repair round after routing and the clock trims (setup at SS, hold the worst over SS and FF), run by hand with the stage's own sessions.
 The r12 rows are the route and ECO stages routed pass by pass (``flow/route_passes.tcl``) from r11's globally routed stamp, the machine's swap off; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func), and its ECO row the ECO stage's own extraction after its rerouting, before the finish stage's hold mending.
 The last two r11 rows give the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the first layout that passes both the sign-off command and the project's clock report (final database at 746bdfe); the last is the same make taken up at cff0680 from the finish stage's stamp, in which the sign-off and every project check passed together, the figures unchanged. Its ECO row gives the ECO stage's own extraction after its rerouting.
@@ -78,4 +82,5 @@ Records
 - `r10_make.rst`: ``make signoff`` from a fresh clone at cf6bb41 to the ECO stage (route 51 min, ECO 69 min, -6.6 ps after the ECO's reroute), the finish stage's setup swaps added at abc8102 and the same make resumed: **SIGNOFF PASS** for level ``srsc``, with the project's clock report failing at SS on the specification's 30 ps port-skew budget (+31.2 ps; the sign-off reads 36.1 ps); the routed picture is ``r10_routed.png``.
 - `r11_make.rst`: ``make signoff`` from a fresh clone at 9569aa1 on a machine about half as fast as r10's, which repeated r10's build to detailed routing (0 violations, 47.6 GB), and resumed in the next session: the ECO stage's clock-gate pad, 40.3 ps at SS where it estimated 19.4 ps, left hold at -9.85 ps at FF and stopped the finish stage at 723a1ce; the finish stage of 746bdfe trims the pad on the extraction, and the run gives **SIGNOFF PASS** for level ``srsc`` with the project's clock report passing at every corner (-21.1 to +16.0 ps at SS); taken up again at cff0680 from the finish stage's stamp, the same make gave the sign-off and every project check PASS together, in 1 h 36 min; the trials on its routed database, the leakage at SS (1.82 mW on the routed database, 1.84 mW on the final one), and the routed picture ``r11_routed.png``.
 - `r12_make.rst`: trial t14 (the router's first pass at a worker size of 14: 26.6 GB against 47.6 GB), and ``make`` at c29c372 from r11's global-routing stamp with the route and ECO stages routed pass by pass on a machine without swap (route 28.0 GB, ECO 32.6 GB, 0 violations), then ``make signoff`` at 4b001ec: **SIGNOFF PASS** for level ``srsc`` and every project check, with the sign-off's figures beside r11's.
+- `r14_make.rst`: ``make signoff`` from a fresh clone at d47b4c1 with the output stream gated by the reset synchronizer: the two starts that stopped (the synchronizer's new name, and ABC's remapping of the block around RTL gates), the stages, the ECO stage's one round, the views committed before the sign-off, the output stream's drop after ``rst_n``, and the sign-off.
 - `r05_routed.rst`: the first full pass, from r04's placement: SRAM clocks and clock gates balanced after the tree, hold repair converging, global routing without overflow, and detailed routing stopped after its first pass with 41,696 violations, most on M2.
