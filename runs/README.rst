@@ -51,6 +51,7 @@ r13  2026-12-24  cdef5a2 (finish, by hand)   finish           +3.7       0      
 r14  2026-12-24  d47b4c1 (make signoff)      global route     -10.7      not read   not read   0         -       fresh clone; output gates as kit cells; 49 min
 r14  2026-12-24  d47b4c1 (make signoff)      ECO routing      +1.1       0          -1.9       -         0       1,558 hold buffers, touched nets only, 34 min
 r14  2026-12-24  d47b4c1 (make signoff)      finish           +3.4       0          +2.2       0         0       flow view; delay IDFT gate in SLVT
+r14  2026-12-24  91824dd (sign-off)          GDS, sign-off    +3.4       0          +2.2       0         0       SIGNOFF FAIL: clock-pin slew 85.6 ps at TT
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  ======  ====================================
 
 Run r06 is the first to finish detailed routing and reach a GDS; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the extracted layout.
@@ -67,7 +68,7 @@ The r05 rows give slack after the repair of their step, from placement parasitic
 Records
 =======
 
-``signoff.csv`` is written by ``signoff run --record`` (run r11, final database at commit 746bdfe; written again unchanged by the make at cff0680): the figures that the next run's record check compares with.
+``signoff.csv`` is written by ``signoff run --record`` (run r14, sign-off at commit 91824dd): the figures that the next run's record check compares with.
 
 - `r01_first_synthesis.rst`: the first full-size synthesis, three times the planned cell count, and the area cuts that followed.
 - `r02_ripple_adders.rst`: placed timing 440 ps short, traced to ABC's area-oriented mapping of adders and comparators.

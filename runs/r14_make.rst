@@ -145,7 +145,7 @@ Worst slew at SS                       291.7 ps                    301.9 ps
 LVS                                    0 of 182,988 nets open      0 of 181,885 nets open
 =====================================  ==========================  ================================
 
-Shift setup now reads from ``scan_in[4]`` to a scan input, where run r12's worst shift path was another; the figures are the sign-off's own.
+The shift setup figure is 5.3 ns above run r12's; its worst path now runs from ``scan_in[4]``, and the cause of the difference was not looked into.
 Every other check passed: the 12 bench runs on the RTL and, from four starts each, on the synthesised and final netlists, coverage (727 of 727 lines, 227 of 227 branches), mutants (28 of 30 and 19 of 20), equivalence, crossings, drc on 145 of 722 windows, lvs, routing, the grid and drop, and ``rebuilt`` on the models committed at 91824dd.
 ``--record`` rewrote ``runs/signoff.csv`` with this run's figures.
 
