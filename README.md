@@ -30,7 +30,7 @@ The flow stages took 3 h 25 min (detailed routing 1 h 3 min at 28.6 GB, the ECO 
 `runs/signoff.csv` is written from this run, and every figure below is run r14's unless a row names another run.
 Run r12 (`runs/r12_make.rst`, commit 4b001ec) was the last to give `SIGNOFF PASS`; its layout is not main's, since the RTL changed.
 
-Since run r12, the output stream is gated by the reset synchronizer's second stage, so it is 0 in every cycle whose closing edge sees `rst_n` low (interface description, section Reset), and `make signoff` exits 1 when any check fails or when the sign-off's last verdict is not `SIGNOFF PASS`.
+Since run r12, the output stream is gated by the reset synchronizer's second stage, so in the RTL it is 0 in every cycle whose closing edge sees `rst_n` low (interface description, section Reset), and in the layout it falls 410 ps after `rst_n` at SS, a path that no timing check covers (integration notes, section Reset); also, `make signoff` exits 1 when any check fails or when the sign-off's last verdict is not `SIGNOFF PASS`.
 The ECO stage swaps the late port leaves, repairs once on the route stage's extraction (hold to 12 ps beyond the uncertainty), routes only the nets that the repair touched, and then makes the clock trims on its own routed wires without another repair; the finish stage makes the trims and its Vt swaps again on its own extraction (specification, sections ECO stage and Finish stage).
 
 Closed in run r14: setup and hold at every corner in both modes, routing to 0 violations, drc, lvs, the electrical limits, the port-register skew at every corner, static drop under 2%, the size, the outline goal, the bench with the new reset case, coverage, mutants, equivalence, the gate-level runs, the crossings, and the project's four-state run, Vt mix, floorplan and scan check, scan shift simulation through all 8 chains, and port-register skew in the clock report.
