@@ -5,8 +5,10 @@ load_design $input 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Clock Vt trims on the extraction (flow/clock_vt.tcl)
+# Clock Vt trims on the extraction (flow/clock_vt.tcl), and far registers
+# of clock leaves moved to a nearer leaf (flow/clock_leaves.tcl)
 source [file join [file dirname [file normalize [info script]]] clock_vt.tcl]
+source [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
 
 # Extracted parasitics, read at each corner. The extraction runs in a process
 # of its own (flow/eco_extract.tcl says why), on the database as routed and
@@ -217,6 +219,10 @@ if {$round == 1} {
   # Late port registers on the route stage's extraction, ahead of the repair;
   # their leaves keep their wires
   clock_vt_port_leaves
+  # Register clock pins over the clock slew limit on the route stage's
+  # extraction move to a nearer leaf of their branch; both leaves are routed
+  # again with the repair's nets
+  clock_leaves_rehang
   # Slew on extraction. Two nets come out over the slow corner's 320 ps once
   # extracted (run r11's routed database: the scan-enable buffer place46408
   # with 71 loads at 348 ps, and a NOR2x1 driving 85 um to three loads at
