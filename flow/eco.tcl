@@ -11,7 +11,8 @@
 # the kept wires in the session that had repaired (run r13). A round is one
 # repair and one routing; the repair session of the next round reads the
 # routed database, makes the clock trims, and either ends the stage or
-# repairs again.
+# repairs again. Ahead of the first repair, a round of its own moves the far
+# registers of clock leaves and routes those leaves, when there are any.
 #
 # Up to run r12 the stage destroyed every signal wire after the repair and
 # routed the whole block again (70 min to 1 h 40 min), which rerouted the
@@ -45,17 +46,22 @@ if {[info exists ::env(LD_PRELOAD)]} {
   set preload $::env(LD_PRELOAD)
 }
 
+# A round's status is "route" after a repair, "leaves" after it moved clock
+# pins alone (flow/clock_leaves.tcl, first round only) and "done" at the end.
 set status $::env(RESULTS_DIR)/5_4_eco_status.txt
 set input 5_3_fillcell.odb
-for {set round 1} {$round <= 3} {incr round} {
-  eco_step eco_repair.tcl SRSC_ECO_ROUND $round SRSC_ECO_INPUT $input LD_PRELOAD {}
+set repairs 0
+for {set round 1} {$round <= 4} {incr round} {
+  eco_step eco_repair.tcl SRSC_ECO_ROUND $round SRSC_ECO_REPAIRS $repairs SRSC_ECO_INPUT $input LD_PRELOAD {}
   set channel [open $status]
   set next [string trim [read $channel]]
   close $channel
   if {$next eq "done"} {
     break
   }
-  if {$next ne "route"} {
+  if {$next eq "route"} {
+    incr repairs
+  } elseif {$next ne "leaves" || $round > 1} {
     error "ECO: round $round ended with '$next' in $status"
   }
   eco_step eco_route.tcl LD_PRELOAD $preload

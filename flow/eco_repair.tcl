@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(SRSC_ECO_ROUND)
+set repairs $::env(SRSC_ECO_REPAIRS)
 set input $::env(SRSC_ECO_INPUT)
 load_design $input 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -166,10 +167,18 @@ proc eco_report_hold {label} {
   }
 }
 
-# Round 1 repairs on the route stage's extraction. Every later round first
-# makes the clock trims (flow/clock_vt.tcl) on the ECO's routed wires, with
-# the gate pads routed, and repairs again while hold is under eco_hold_floor
-# or setup fails, up to eco_rounds repairs; the last round only reports.
+# Round 1 moves the far registers of clock leaves (flow/clock_leaves.tcl) on
+# the route stage's extraction and, if it moved any, only routes those
+# leaves again, so that the repair sees their new wires: in run r15 the
+# repair ran in the same round as the moves, on leaves that still had their
+# old extracted wires, and once routed a leaf that had lost its far
+# registers clocked a scan-chain path 4.8 ps short of hold at FF.
+# The first repair round (round 1 when no register moves, round 2 after a
+# leaf round) repairs on the extraction of the wires that it reads. Every
+# round after a repair first makes the clock trims (flow/clock_vt.tcl) on
+# the ECO's routed wires, with the gate pads routed, and repairs again while
+# hold is under eco_hold_floor or setup fails, up to eco_rounds repairs; the
+# last round only reports.
 # One repair round: in run r13 a second one (150 hold buffers on the first
 # round's wires) routed to 59 violations and stalled there.
 # Hold is repaired to eco_hold_margin beyond the 8 ps uncertainty at SS and
@@ -182,9 +191,9 @@ set eco_rounds 1
 set status $::env(RESULTS_DIR)/5_4_eco_status.txt
 file delete $status
 
-if {$round > 1} {
+if {$repairs > 0} {
   set trims 0
-  if {$round == 2} {
+  if {$repairs == 1} {
     lassign [clock_vt_pads] pad_swaps padded_gates
     set leaf_swaps [clock_vt_port_leaves]
     set trims [expr {[llength $pad_swaps] + [llength $leaf_swaps]}]
@@ -196,7 +205,7 @@ if {$round > 1} {
     $round $setup_now $hold_now [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
   eco_report_gates after [eco_gate_means]
   eco_report_hold "round $round"
-  if {($setup_now >= 0 && $hold_now >= $eco_hold_floor) || $round > $eco_rounds} {
+  if {($setup_now >= 0 && $hold_now >= $eco_hold_floor) || $repairs >= $eco_rounds} {
     # Vt swaps change no wire, so the extraction stands
     if {$trims > 0} {
       orfs_write_db $::env(RESULTS_DIR)/5_route.odb
@@ -212,17 +221,50 @@ if {$round > 1} {
 }
 
 lassign [eco_snapshot] placed pins_before
+
+# Nets whose pins changed lose their wires; returns how many changed
+proc eco_destroy_changed {pins_before touched} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return [list [dict size $touched] $destroyed]
+}
+
+# The leaf round: no cell moves; the fillers come out and the routing session
+# places them again, as after a repair
+if {$round == 1 && $repairs == 0 && [clock_leaves_rehang] > 0} {
+  remove_fillers
+  lassign [eco_destroy_changed $pins_before {}] nets destroyed
+  puts "ECO: round $round moves clock pins only; $nets nets to route again, $destroyed of them with wires destroyed"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
+  set channel [open $status w]
+  puts $channel leaves
+  close $channel
+  exit
+}
+
 remove_fillers
 
-if {$round == 1} {
+if {$repairs == 0} {
   eco_gates
   # Late port registers on the route stage's extraction, ahead of the repair;
   # their leaves keep their wires
   clock_vt_port_leaves
-  # Register clock pins over the clock slew limit on the route stage's
-  # extraction move to a nearer leaf of their branch; both leaves are routed
-  # again with the repair's nets
-  clock_leaves_rehang
   # Slew on extraction. Two nets come out over the slow corner's 320 ps once
   # extracted (run r11's routed database: the scan-enable buffer place46408
   # with 71 loads at 348 ps, and a NOR2x1 driving 85 um to three loads at
@@ -276,29 +318,13 @@ foreach inst [$block getInsts] {
   }
 }
 set by_cells [dict size $touched]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
-    dict set touched $name $net
-  }
-}
 # The routing session routes these nets globally again with the rest. The
 # incremental global routing in this session destroyed the wires of the nets
 # that it routed again, and left the wire of another net, which no edit had
 # touched, with a via that could not be read (run r13, net45279), so it is
 # not used.
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "ECO: round $round, $changed cells new, moved or resized; [dict size $touched] nets to route again ($by_cells on those cells, [expr {[dict size $touched] - $by_cells}] more whose pins changed), $destroyed of them with wires destroyed"
+lassign [eco_destroy_changed $pins_before $touched] nets destroyed
+puts "ECO: round $round, $changed cells new, moved or resized; $nets nets to route again ($by_cells on those cells, [expr {$nets - $by_cells}] more whose pins changed), $destroyed of them with wires destroyed"
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
 set channel [open $status w]
