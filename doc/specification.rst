@@ -540,6 +540,10 @@ It runs in rounds of a repair session (``flow/eco_repair.tcl``) and a routing se
 * The extraction runs in an openroad process of its own (``flow/eco_extract.tcl``) that writes only a SPEF, on the platform's via resistances, and the stage reads that SPEF at both corners before the constraints, whose port budgets count from the register nearest the mean clock arrival.
   The extractor rewrites every routed wire of the database it reads into its own order, dropping the router's patches and leaving segments of zero length, and the router reads such wires as broken: in run r08 the stage extracted in its own session, and its routing counted 3,864,813 violations and 10,517 broken nets in its first pass, where the same database routed again without extraction counted 431.
   The stage therefore never extracts a database that it routes or writes; each extraction after a round reads the written database in a process of its own as well.
+* First, a register clock pin whose slew at SS on the extraction exceeds 63 ps (the sign-off's 60 ps at TT; wire-bound leaves read 5 to 8% more at SS than at TT in run r14) moves to the leaf of the same clock gate and depth whose buffer is nearest, if that is at most half the distance to its own buffer (``flow/clock_leaves.tcl``), so that it keeps its gate and its number of buffer levels.
+  This is a round of its own: when a pin moves, the round only destroys the wires of the leaves whose pins changed and routes them, and the repair runs in the next round on the extraction of those wires.
+  The tree stage had given one leaf under the gate of spatial DFT slot 0, in each half, eight registers 55 to 88 µm from its buffer while another leaf of the same gate had its buffer 10 to 26 µm from them; in run r14 they read up to 85.6 ps at TT, 16 pins over the limit.
+  Run r15 moved them in the repair round itself, and the repair, reading the old extracted wires of the leaf that had lost them, missed a hold path that its launch, now earlier, opened at FF (-4.8 ps on a scan-chain path into the delay IDFT's branch); hence the round of its own.
 * Each clock gate's branch is then measured on the extraction at SS, and a gate whose registers arrive on average more than 12 ps before the free registers gets a BUFx4 at its clock input, beside the gate, as the tree stage pads its gates. The constraints are read again afterwards, since the pad moves the mean arrival that the port budgets count from.
   On run r11's routed database the delay IDFT's branch stood at 563.2 ps against 587.7 ps for the free registers, which the clock wire model had balanced, and its pad brought it to 582.6 ps on the stage's own estimate, where the extraction after routing read 603.5 ps (run r11, ``runs/r11_make.rst``).
 * The leaf buffer of every port register more than 18 ps after the mean arrival takes its SLVT twin (``flow/clock_vt.tcl``, described under Finish stage), so that the repair below sees those registers' clock as sign-off will.
