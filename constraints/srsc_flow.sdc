@@ -50,9 +50,10 @@ set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Asynchronous reset: rst_n only clears the two synchronizer stages, whose
-# release is retimed, so hold does not apply. The second stage also gates the
-# output stream, so the same bound reaches m_axis_* through its clear. The
-# bound is the functional mode's: two periods, since the port's budget and the
-# tree's latency count in.
+# release is retimed, so hold does not apply. The bound is the functional
+# mode's: two periods, since the port's budget and the tree's latency count in.
+# The second stage also gates the output stream, but the timer does not trace
+# through a clear pin, so the bound does not reach m_axis_*; the integration
+# notes give that drop's delay.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1882
 set_false_path -hold -from [get_ports rst_n]

@@ -574,7 +574,7 @@ Finish stage
 ------------
 
 The finish stage copies the ECO's database to the fill step's result, and then (``flow/finish_vt.tcl``, ORFS's hook after the fill step) mends the last slew misses by Vt swaps alone: the driver of every net with a pin over 95% of its slew limit at the slow corner, on the ECO stage's extraction of the same database, becomes its SLVT twin, which has the same outline and pins, so no wire changes.
-The stage stops with an error where such a driver has no faster twin of the same size, where a pin stays over its limit after two rounds, or where setup or hold would fail.
+The stage stops with an error where such a driver has no faster twin of the same size or where setup or hold would fail. A pin that stays over its limit after two rounds, its driver SLVT already, is listed and left to the sign-off's electrical check, which judges it on its own extraction: in run r16 three loads of a 94-load net driven by an SLVT BUFx24 read 321.8 ps at FF on the flow's extraction and in the sign-off alike.
 Run r08's sign-off found 8 input pins over the slow corner's 320 ps on two nets that the ECO stage's timing repair does not look at: a NOR2x1 driving 85 µm of wire to three loads (367 ps) and a BUFx6f driving 71 loads (325 ps).
 With their two drivers in SLVT the sign-off's timer read 258 and 307 ps on the same extraction, with setup and hold unchanged at SS (a trial outside the flow on that run's final database, ``runs/r08_make.rst``).
 

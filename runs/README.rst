@@ -52,10 +52,16 @@ r14  2026-12-24  d47b4c1 (make signoff)      global route     -10.7      not rea
 r14  2026-12-24  d47b4c1 (make signoff)      ECO routing      +1.1       0          -1.9       -         0       1,558 hold buffers, touched nets only, 34 min
 r14  2026-12-24  d47b4c1 (make signoff)      finish           +3.4       0          +2.2       0         0       flow view; delay IDFT gate in SLVT
 r14  2026-12-24  91824dd (sign-off)          GDS, sign-off    +3.4       0          +2.2       0         0       SIGNOFF FAIL: clock-pin slew 85.6 ps at TT
+r15  2026-12-25  21ad0e3 (make signoff)      ECO routing      +0.7       0          -4.8       -         0       r14's stages; clock pins moved in the repair round
+r15  2026-12-25  21ad0e3 (make signoff)      finish           +3.1       0          -0.7       0         0       stopped: hold at FF
+r16  2026-12-25  4065f50 (make signoff)      ECO routing      -8.8       not read   -1.9       -         0       r14's stages; leaf round, then one repair; 71 min
+r16  2026-12-25  8a64bf8 (make signoff)      finish           +5.1       0          +2.2       0         0       flow view; 3 pins over the slew limit listed
+r16  2026-12-25  0f97caa (sign-off)          GDS, sign-off    +5.1       0          +2.2       0         0       SIGNOFF FAIL: slew 321.8 ps at FF (3 pins)
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  ======  ====================================
 
 Run r06 is the first to finish detailed routing and reach a GDS; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the extracted layout.
 The r03 and r04 clock-tree rows are trials whose repair was stopped. Their WNS and TNS are after setup repair, and the r04 hold figure is where hold repair stood when it was stopped.
+The r15 and r16 rows are ``make signoff`` in clones whose ``build/`` held run r14's stages, which were up to date through detailed routing (``runs/r16_make.rst``): r15 moved the far clock pins in the ECO stage's repair round and stopped in the finish stage on hold, r16 moves them in a round of their own; its ECO row is the stage's last extraction after the clock trims (setup at SS, hold the worst over SS and FF), its finish row the flow's own view, and its last row the sign-off's figures.
 The r14 rows are one ``make signoff`` from a fresh clone with an empty ``build/`` (``runs/r14_make.rst``); its global-route row is the stage's own last line, its ECO row the stage's extraction after routing and the clock trims (setup at SS, hold the worst over SS and FF), and its finish row the flow's own view.
 The r13 rows are a clean ``make route`` and trials of the ECO stage that routes only the nets that its repair touched (``runs/r13_make.rst``); its ECO row gives the stage's extraction of its one repair round after routing and the clock trims (setup at SS, hold the worst over SS and FF), run by hand with the stage's own sessions.
 The r12 rows are the route and ECO stages routed pass by pass (``flow/route_passes.tcl``) from r11's globally routed stamp, the machine's swap off; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func), and its ECO row the ECO stage's own extraction after its rerouting, before the finish stage's hold mending.
@@ -68,7 +74,7 @@ The r05 rows give slack after the repair of their step, from placement parasitic
 Records
 =======
 
-``signoff.csv`` is written by ``signoff run --record`` (run r14, sign-off at commit 91824dd): the figures that the next run's record check compares with.
+``signoff.csv`` is written by ``signoff run --record`` (run r16, sign-off at commit 0f97caa): the figures that the next run's record check compares with.
 
 - `r01_first_synthesis.rst`: the first full-size synthesis, three times the planned cell count, and the area cuts that followed.
 - `r02_ripple_adders.rst`: placed timing 440 ps short, traced to ABC's area-oriented mapping of adders and comparators.
@@ -84,4 +90,5 @@ Records
 - `r11_make.rst`: ``make signoff`` from a fresh clone at 9569aa1 on a machine about half as fast as r10's, which repeated r10's build to detailed routing (0 violations, 47.6 GB), and resumed in the next session: the ECO stage's clock-gate pad, 40.3 ps at SS where it estimated 19.4 ps, left hold at -9.85 ps at FF and stopped the finish stage at 723a1ce; the finish stage of 746bdfe trims the pad on the extraction, and the run gives **SIGNOFF PASS** for level ``srsc`` with the project's clock report passing at every corner (-21.1 to +16.0 ps at SS); taken up again at cff0680 from the finish stage's stamp, the same make gave the sign-off and every project check PASS together, in 1 h 36 min; the trials on its routed database, the leakage at SS (1.82 mW on the routed database, 1.84 mW on the final one), and the routed picture ``r11_routed.png``.
 - `r12_make.rst`: trial t14 (the router's first pass at a worker size of 14: 26.6 GB against 47.6 GB), and ``make`` at c29c372 from r11's global-routing stamp with the route and ECO stages routed pass by pass on a machine without swap (route 28.0 GB, ECO 32.6 GB, 0 violations), then ``make signoff`` at 4b001ec: **SIGNOFF PASS** for level ``srsc`` and every project check, with the sign-off's figures beside r11's.
 - `r14_make.rst`: ``make signoff`` from a fresh clone at d47b4c1 with the output stream gated by the reset synchronizer: the two starts that stopped (the synchronizer's new name, and ABC's remapping of the block around RTL gates), the stages, the ECO stage's one round, the views committed before the sign-off, the output stream's drop after ``rst_n``, and the sign-off.
+- `r16_make.rst`: runs r15 and r16, ``make signoff`` on run r14's stages through detailed routing with the far registers of two clock leaves moved in the ECO stage: r15, which moved them in the repair round and stopped on hold at FF, run r16's first start, which stopped in the finish stage on three slew misses that no Vt swap mends, and run r16: the clock-pin slew closed (56.8 ps at TT), and SIGNOFF FAIL on those three pins at FF (321.8 ps).
 - `r05_routed.rst`: the first full pass, from r04's placement: SRAM clocks and clock gates balanced after the tree, hold repair converging, global routing without overflow, and detailed routing stopped after its first pass with 41,696 violations, most on M2.
