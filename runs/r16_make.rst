@@ -161,7 +161,7 @@ Not run or not judged
 =====================
 
 * ``signoff run --release``: not run, since the sign-off fails.
-* Why ``net44054`` reads 321.8 ps at FF here against 298.0 ps in run r14: the ECO stage's routing changed that net's wire or its neighbours' after its slew repair, and which of them was not looked into.
+* Why ``net44054`` reads 321.8 ps at FF here against 298.0 ps in run r14 was looked into only this far: in both final databases it has the same 94 pins, the same driver and loads at the same places and of the same cells, and its wire differs (wire segments by layer: M2 350 against 367, M3 190 against 174, M4 33 against 27), so one of the ECO stage's routings in run r16 routed it again; which one, and why, was not traced. The net lies at x 20 to 43 and y 73 to 110 µm; the two leaves that gained registers lie at x 17 to 40 and y 104 to 136 µm.
 * The drop of the output stream after ``rst_n`` has no timing check (section The output stream's drop); the figure above is a query of the flow's extraction, not the sign-off's.
 * The hold margin of +6 ps that the hand-off aims at is missed at FF (+2.23 ps): the delay IDFT's padded branch, balanced at SS, stands 27 ps late at FF, as in run r14.
 * The commit that lands this record also changes a comment of ``constraints/srsc_flow.sdc``, an input of the synthesis, tree and ECO stages, so a ``make`` at main builds every stage again.

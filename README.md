@@ -41,7 +41,7 @@ The ECO stage first moves every register clock pin whose slew at SS is over 63 p
 
 Closed in run r16: the clock-pin slew at TT (run r14's miss: the 16 pins of spatial DFT slot 0 moved to a nearer leaf), setup and hold at every corner in both modes, routing to 0 violations, drc, lvs, capacitance, the port-register skew at every corner, static drop under 2%, the size, the outline goal, the bench, coverage, mutants, equivalence, the gate-level runs, the crossings, and the project's four-state run, Vt mix, floorplan and scan check, scan shift simulation through all 8 chains, and the clock report.
 
-**Open: slew at FF on `net44054`.** Three loads of this net (94 loads over 23 by 37 um, driven by the BUFx24 `place44055`, SLVT already, whose own output reads 32.6 ps) read 321.8, 321.6 and 321.0 ps at FF against the library's 320 ps, in the sign-off and on the flow's extraction alike; run r14's sign-off had read its worst load at 298.0 ps. So the ECO stage's routing in run r16 changed that net's wire or its neighbours', after the stage's slew repair had run; which of them was not looked into. No Vt swap mends a wire-bound net, so the finish stage now lists the pins and leaves them to the sign-off. Repairing slew with a margin in the ECO stage's repair, or splitting the net there, is the next step; it needs the ECO stage run again.
+**Open: slew at FF on `net44054`.** Three loads of this net (94 loads over 23 by 37 um, driven by the BUFx24 `place44055`, SLVT already, whose own output reads 32.6 ps) read 321.8, 321.6 and 321.0 ps at FF against the library's 320 ps, in the sign-off and on the flow's extraction alike; run r14's sign-off had read its worst load at 298.0 ps. Its pins, driver and loads are as in run r14 and its wire is not, so one of run r16's ECO routings routed it again after the stage's slew repair had run; which one, and why, was not traced (`runs/r16_make.rst`). No Vt swap mends a wire-bound net, so the finish stage now lists the pins and leaves them to the sign-off. Repairing slew with a margin in the ECO stage's repair, or splitting the net there, is the next step; it needs the ECO stage run again.
 
 **Open: the hold margin of the hand-off.** Run r16's hold is met with +2.2 ps at FF, +11.3 ps at SS and +15.6 ps at TT beyond the 8 ps uncertainty, short of the +6 ps that the hand-off aims at, since hold inside a block reads 4 to 6 ps worse in flat timing.
 As in runs r13 and r14, the ECO stage pads the delay IDFT's clock gate so that its branch stands near the free registers at SS (+5.0 ps), which leaves it 27 ps late at FF (351.0 against 323.6 ps), and the finish stage's SLVT gate brings hold at FF only to +2.2 ps. Balancing that branch at both corners in the clock tree, or repairing hold into it with a larger margin at FF, is the next step; release 1.1 is not made.
