@@ -12,7 +12,7 @@ Run r16's final placement, drawn by its `make signoff` (`make flow-image FLOW_IM
 
 **Run r16 gives `SIGNOFF FAIL` for level `srsc`: 27 checks pass; `electrical` fails on the slew of 3 load pins of one net at FF (321.8 ps against 320 ps), and `clocks` fails only because `signoff/pending` still listed run r14's clock-slew miss, which run r16 no longer has (clock-pin slew 56.8 ps at TT at worst, 0 of 15,276 pins over 60 ps). The block is not signed off at main; the slew miss stands in `signoff/pending`.**
 Run r16 (`runs/r16_make.rst`) is `SIGNOFF_CORES=8 SIGNOFF_RECORD=1 make signoff` in a fresh clone whose `build/` held run r14's stages, flow at commit 8a64bf8, on a machine of this kind (15 cores, 47 GB, no swap).
-Every stage up to detailed routing was up to date by its content stamp (commit 8a64bf8 changes no input of those stages against run r14's d47b4c1), so the make ran the ECO stage (70 min 42 s, 23.4 GB), the finish stage, the views, the sign-off and the project's checks, from 01:07 to 02:22, when the finish stage stopped on three slew misses that no Vt swap mends, and again from 02:36 to 03:52 at commit 8a64bf8, which leaves them to the sign-off (1 h 16 min 2 s, exit status 2); the views, the sign-off and the project's checks ran on the files of commit 0f97caa, which commits the Liberty models that the run built:
+Every stage up to detailed routing was up to date by its content stamp (commit 8a64bf8 changes no input of those stages against run r14's d47b4c1), so the make ran the ECO stage (70 min 42 s, 23.4 GB), the finish stage, the views, the sign-off and the project's checks, first at commit 4065f50 (whose ECO stage is 8a64bf8's) from 01:07 to 02:22, when the finish stage stopped on three slew misses that no Vt swap mends, and again from 02:36 to 03:52 at commit 8a64bf8, which leaves them to the sign-off (1 h 16 min 2 s, exit status 2); the views, the sign-off and the project's checks ran on the files of commit 0f97caa, which commits the Liberty models that the run built:
 
     signoff: PASS flow
     signoff: PASS views
