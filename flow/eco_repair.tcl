@@ -147,6 +147,17 @@ proc eco_snapshot {} {
   }
   return [list $insts $nets]
 }
+# How many cells are new or have another master than in a snapshot
+proc eco_changed_cells {placed} {
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [lindex [dict get $placed $name] 2] ne [[$inst getMaster] getName]} {
+      incr changed
+    }
+  }
+  return $changed
+}
 proc eco_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -177,8 +188,10 @@ proc eco_report_hold {label} {
 # leaf round) repairs on the extraction of the wires that it reads. Every
 # round after a repair first makes the clock trims (flow/clock_vt.tcl) on
 # the ECO's routed wires, with the gate pads routed, and repairs again while
-# hold is under eco_hold_floor or setup fails, up to eco_rounds repairs; the
-# last round only reports.
+# hold is under eco_hold_floor or setup fails, up to eco_rounds repairs;
+# then it buffers the nets over the slew margin (eco_slew_margin, below), if
+# there are any, in a round that is routed like a repair's; the last round
+# only reports.
 # One repair round: in run r13 a second one (150 hold buffers on the first
 # round's wires) routed to 59 violations and stalled there.
 # Hold is repaired to eco_hold_margin beyond the 8 ps uncertainty at SS and
@@ -188,6 +201,19 @@ proc eco_report_hold {label} {
 set eco_hold_margin 12.0
 set eco_hold_floor 8.0
 set eco_rounds 1
+# After the repair round has been routed, repair_design runs once more on
+# the extraction of the ECO's own wires with a slew margin, like the finish
+# stage's (0.95 of each limit). The repair round's routing reroutes every net
+# of a cell that it resized or moved: in run r16 it rerouted net44054 (94
+# loads, an SLVT BUFx24 driver), whose three far pins then read 321.6 ps at
+# FF on the ECO's extraction and 321.8 ps at sign-off, against 320 ps, where
+# run r14 had read 298.0 ps on the same pins and cells. No Vt swap mends a
+# net whose driver is SLVT already, so such a net is buffered here and the
+# changed cells are placed and routed in one more round; the round after it
+# only reports. No timing repair runs in that round, so that its edits stay
+# on the nets over the margin.
+set eco_slew_margin 5
+set slew_round 0
 set status $::env(RESULTS_DIR)/5_4_eco_status.txt
 file delete $status
 
@@ -206,6 +232,19 @@ if {$repairs > 0} {
   eco_report_gates after [eco_gate_means]
   eco_report_hold "round $round"
   if {($setup_now >= 0 && $hold_now >= $eco_hold_floor) || $repairs >= $eco_rounds} {
+    # Slew on the ECO's own routed wires, once, after the first repair round
+    if {$repairs == 1} {
+      lassign [eco_snapshot] placed pins_before
+      set ::env(SLEW_MARGIN) $eco_slew_margin
+      repair_design_helper
+      set slew_cells [eco_changed_cells $placed]
+      puts "ECO: round $round, repair_design at a slew margin of $eco_slew_margin% on the ECO's routed wires changed $slew_cells cells"
+      if {$slew_cells > 0} {
+        set slew_round 1
+      }
+    }
+  }
+  if {!$slew_round && (($setup_now >= 0 && $hold_now >= $eco_hold_floor) || $repairs >= $eco_rounds)} {
     # Vt swaps change no wire, so the extraction stands
     if {$trims > 0} {
       orfs_write_db $::env(RESULTS_DIR)/5_route.odb
@@ -220,7 +259,9 @@ if {$repairs > 0} {
   eco_report_hold "round $round"
 }
 
-lassign [eco_snapshot] placed pins_before
+if {!$slew_round} {
+  lassign [eco_snapshot] placed pins_before
+}
 
 # Nets whose pins changed lose their wires; returns how many changed
 proc eco_destroy_changed {pins_before touched} {
@@ -260,7 +301,9 @@ if {$round == 1 && $repairs == 0 && [clock_leaves_rehang] > 0} {
 
 remove_fillers
 
-if {$repairs == 0} {
+if {$slew_round} {
+  puts "ECO: round $round repairs slew only; its cells are placed and routed like a repair's"
+} elseif {$repairs == 0} {
   eco_gates
   # Late port registers on the route stage's extraction, ahead of the repair;
   # their leaves keep their wires
@@ -272,9 +315,11 @@ if {$repairs == 0} {
   # best in run r10, so they are buffered here.
   repair_design_helper
 }
-repair_timing_helper -setup
-set ::env(HOLD_SLACK_MARGIN) $eco_hold_margin
-repair_timing_helper -hold
+if {!$slew_round} {
+  repair_timing_helper -setup
+  set ::env(HOLD_SLACK_MARGIN) $eco_hold_margin
+  repair_timing_helper -hold
+}
 
 # Only new and resized cells move in legalization; the rest stay locked.
 # Cells keep the site of padding on each side that every detailed placement
