@@ -257,7 +257,7 @@ r+4                     The first input beat is accepted, as beat 0 of a matrix 
 
 A reset of one cycle has the same effect, and an edge of ``rst_n`` close to a rising edge of ``clk`` may be taken one cycle later.
 The output stream falls through the reset synchronizer's second stage and the output gates, 410.2 ps after ``rst_n`` falls at its pin at SS in run r16 (the flow's extraction, timed with the timer's clear arcs turned on, which the sign-off's timing leaves off).
-Against the 425 ps output budget, the beam-weight engine therefore sees the stream at 0 from edge a when ``rst_n`` falls at most 105 ps after the mean clock arrival of edge a-1, and from edge a+1 for any later fall that meets the 380 ps input budget.
+Against the 425 ps output budget and the 28 ps setup uncertainty (section Port budgets), the beam-weight engine therefore sees the stream at 0 from edge a when ``rst_n`` falls at most 941 - 425 - 28 - 410.2 = 77.8 ps after the mean clock arrival of edge a-1, and from edge a+1 for any later fall that meets the 380 ps input budget.
 At an edge inside that window it can see a beat with only some of its bits cleared, while ``rst_n`` is already low, so a neighbour on the same reset must not take a beat at an edge where its own reset is asserted.
 ``scan_out`` carries no meaning in operation.
 In scan shift the tester holds ``rst_n`` high.
