@@ -13,9 +13,10 @@
 # routed database, makes the clock trims, and either ends the stage or
 # repairs again. Ahead of the first repair, a round of its own moves the far
 # registers of clock leaves and routes those leaves, when there are any.
-# After the first repair has been routed, nets whose pins are within 5% of
-# their slew limit on the ECO's own wires are buffered once (repair_design),
-# and those cells are placed and routed in a round of their own.
+# After the first repair has been routed, each net with a pin within 5% of
+# its slew limit on the ECO's own wires gets a copy of its driver for its far
+# loads, once (flow/eco_slew.tcl), and the copies are placed and routed in a
+# round of their own.
 #
 # Up to run r12 the stage destroyed every signal wire after the repair and
 # routed the whole block again (70 min to 1 h 40 min), which rerouted the

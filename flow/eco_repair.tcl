@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 # of clock leaves moved to a nearer leaf (flow/clock_leaves.tcl)
 source [file join [file dirname [file normalize [info script]]] clock_vt.tcl]
 source [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_slew.tcl]
 
 # Extracted parasitics, read at each corner. The extraction runs in a process
 # of its own (flow/eco_extract.tcl says why), on the database as routed and
@@ -189,9 +190,9 @@ proc eco_report_hold {label} {
 # round after a repair first makes the clock trims (flow/clock_vt.tcl) on
 # the ECO's routed wires, with the gate pads routed, and repairs again while
 # hold is under eco_hold_floor or setup fails, up to eco_rounds repairs;
-# then it buffers the nets over the slew margin (eco_slew_margin, below), if
-# there are any, in a round that is routed like a repair's; the last round
-# only reports.
+# then it copies the drivers of the nets over the slew margin
+# (eco_slew_margin, below), if there are any, in a round that is routed like
+# a repair's; the last round only reports.
 # One repair round: in run r13 a second one (150 hold buffers on the first
 # round's wires) routed to 59 violations and stalled there.
 # Hold is repaired to eco_hold_margin beyond the 8 ps uncertainty at SS and
@@ -201,18 +202,13 @@ proc eco_report_hold {label} {
 set eco_hold_margin 12.0
 set eco_hold_floor 8.0
 set eco_rounds 1
-# After the repair round has been routed, repair_design runs once more on
-# the extraction of the ECO's own wires with a slew margin, like the finish
-# stage's (0.95 of each limit). The repair round's routing reroutes every net
-# of a cell that it resized or moved: in run r16 it rerouted net44054 (94
-# loads, an SLVT BUFx24 driver), whose three far pins then read 321.6 ps at
-# FF on the ECO's extraction and 321.8 ps at sign-off, against 320 ps, where
-# run r14 had read 298.0 ps on the same pins and cells. No Vt swap mends a
-# net whose driver is SLVT already, so such a net is buffered here and the
-# changed cells are placed and routed in one more round; the round after it
-# only reports. No timing repair runs in that round, so that its edits stay
-# on the nets over the margin.
-set eco_slew_margin 5
+# After the repair round has been routed, each net with a pin over
+# eco_slew_margin of its slew limit on the extraction of the ECO's own wires
+# (the finish stage's margin) gets a copy of its driver for its far loads
+# (flow/eco_slew.tcl says why), and the copies are placed and routed in one
+# more round; the round after it only reports. No timing repair runs in that
+# round, so that its edits stay on the nets over the margin.
+set eco_slew_margin 0.95
 set slew_round 0
 set status $::env(RESULTS_DIR)/5_4_eco_status.txt
 file delete $status
@@ -235,10 +231,8 @@ if {$repairs > 0} {
     # Slew on the ECO's own routed wires, once, after the first repair round
     if {$repairs == 1} {
       lassign [eco_snapshot] placed pins_before
-      set ::env(SLEW_MARGIN) $eco_slew_margin
-      repair_design_helper
-      set slew_cells [eco_changed_cells $placed]
-      puts "ECO: round $round, repair_design at a slew margin of $eco_slew_margin% on the ECO's routed wires changed $slew_cells cells"
+      set slew_cells [eco_slew_split $eco_slew_margin]
+      puts "ECO: round $round, $slew_cells drivers copied for pins over $eco_slew_margin of their slew limit on the ECO's routed wires"
       if {$slew_cells > 0} {
         set slew_round 1
       }

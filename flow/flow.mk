@@ -43,7 +43,7 @@ FLOW_PLACE_INPUTS      = flow/place.mk flow/place_repair.tcl
 FLOW_CTS_INPUTS        = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/srsc_flow.sdc
 FLOW_GRT_INPUTS        = flow/route.mk flow/grt_pre.tcl
 FLOW_ROUTE_INPUTS      = flow/route.mk flow/route_passes.tcl
-FLOW_ECO_INPUTS        = flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_wires.py flow/eco_extract.tcl flow/clock_vt.tcl flow/clock_leaves.tcl flow/route_passes.tcl constraints/srsc_flow.sdc
+FLOW_ECO_INPUTS        = flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_wires.py flow/eco_extract.tcl flow/clock_vt.tcl flow/clock_leaves.tcl flow/eco_slew.tcl flow/route_passes.tcl constraints/srsc_flow.sdc
 FLOW_FINISH_INPUTS     = flow/route.mk flow/layer_rc.tcl flow/finish_vt.tcl flow/clock_vt.tcl
 
 # $(1) stage, $(2) stage before, $(3) input files, $(4) ORFS steps, $(5) cells not to use,
