@@ -2,12 +2,13 @@
 # pin over eco_slew_margin of its slew limit gets a copy of its driver, which
 # takes the loads of the net's far cluster.
 #
-# The repair round's routing reroutes every net of a cell that the repair
-# resized or moved, and nothing repairs slew after it. In run r16 it rerouted
-# net44054 (94 loads over 23 by 37 um, driven by an SLVT BUFx24), whose three
-# far pins then read 321.6 ps at FF on the ECO's extraction and 321.8 ps at
-# sign-off, against 320 ps, where run r14 had read 298.0 ps on the same pins
-# and cells. The slew there is the wire's, so no Vt swap or larger driver
+# The stage's slew repair runs before its routings, and a routing can give a
+# net whose pins did not change a new wire. In run r16 net44054 (94 loads
+# over 23 by 37 um, driven by an SLVT BUFx24) kept run r14's pins, cells and
+# places but came out of the ECO stage with another wire, and its three far
+# pins read 321.6 ps at FF on the ECO's extraction and 321.8 ps at sign-off,
+# against 320 ps, where run r14 had read 298.0 ps; which routing changed it
+# was not traced. The slew there is the wire's, so no Vt swap or larger driver
 # mends it. repair_design on the same extraction (trial on run r16's routed
 # ECO database) put a BUFx16f in series after the BUFx24 of another such net,
 # one more stage on 80 data paths, and left net44054 as it was, since it
