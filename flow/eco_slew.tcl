@@ -7,8 +7,10 @@
 # over 23 by 37 um, driven by an SLVT BUFx24) kept run r14's pins, cells and
 # places but came out of the ECO stage with another wire, and its three far
 # pins read 321.6 ps at FF on the ECO's extraction and 321.8 ps at sign-off,
-# against 320 ps, where run r14 had read 298.0 ps; which routing changed it
-# was not traced. The slew there is the wire's, so no Vt swap or larger driver
+# against 320 ps, where run r14 had read 298.0 ps. Its wire had 1,741
+# entries in the route stage's database, after the leaf round's routing and
+# after the repair round's edits, and 1,761 after the repair round's routing,
+# which had not destroyed it: the router itself routed it again. The slew there is the wire's, so no Vt swap or larger driver
 # mends it. repair_design on the same extraction (trial on run r16's routed
 # ECO database) put a BUFx16f in series after the BUFx24 of another such net,
 # one more stage on 80 data paths, and left net44054 as it was, since it
