@@ -565,7 +565,7 @@ It runs in rounds of a repair session (``flow/eco_repair.tcl``) and a routing se
 
 * After the repair round has been routed, the nets with a pin over 95% of its slew limit on the extraction of the ECO's own wires (the finish stage's margin) each get a copy of their driver (``flow/eco_slew.tcl``): the same master, every input on the same net, placed at the centre of the net's far cluster of loads (2-means on the loads, one centre held at the driver), which takes those loads. The copies are legalized and routed like a repair's cells, in a round of their own, without any timing repair, and the round after it only reports.
   The stage's slew repair runs before its routings, and a routing can give a net whose pins did not change a new wire: in run r16 ``net44054`` (94 loads over 23 by 37 µm, an SLVT BUFx24) kept run r14's pins, cells and places but came out of the stage with another wire, and its three far pins read 321.8 ps at FF at sign-off against 320 ps, where run r14 had read 298.0 ps. Its wire had 1,741 entries in the route stage's database, after the leaf round's routing and after the repair round's edits, and 1,761 after the repair round's routing, which had not destroyed it: the router itself routed it again. A wire-bound net is not mended by a faster or larger driver, and ``repair_design`` at a 5% margin on the same extraction put a BUFx16f in series after the BUFx24 of another such net (one more stage on 80 data paths) and left ``net44054`` as it was.
-  On run r16's routed ECO database the round copied two drivers, ``place44055`` for 49 of 94 loads and ``place44066`` for 48 of 81, routed the 6 nets in 3 passes (190, 19, 0 violations, 22 min), and the reporting round read setup +2.6 ps at SS (-8.8 ps before) and hold -1.8 ps at FF (-1.9 ps before), ahead of the finish stage's swaps.
+  On run r16's routed ECO database the round copied two drivers, ``place44055`` for 49 of 94 loads and ``place44066`` for 48 of 81, routed the 6 nets in 3 passes (190, 19, 0 violations, 22 min), and the reporting round read setup +2.6 ps at SS (-8.8 ps before) and hold -1.8 ps at FF (-1.9 ps before), ahead of the finish stage's swaps. Run r17, whose stages up to routing repeat run r14's, made the same copies with the same figures, and its sign-off read 297.7 ps at worst at FF (``runs/r17_make.rst``).
 
 Up to run r12 the stage destroyed every signal wire after its repair and routed the whole block again, which took 70 min to 1 h 40 min and rerouted the clock tree as well.
 The repair did not survive it: in run r12, hold went from -27.0 ps to the repair's margin of 10 ps on the route stage's extraction and came back at -10.3 ps once extracted after the reroute, and the finish stage's Vt swaps then brought it to +1.65 ps at FF, the smallest margin at sign-off.

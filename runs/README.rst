@@ -57,10 +57,15 @@ r15  2026-12-25  21ad0e3 (make signoff)      finish           +3.1       0      
 r16  2026-12-25  4065f50 (make signoff)      ECO routing      -8.8       not read   -1.9       -         0       r14's stages; leaf round, then one repair; 71 min
 r16  2026-12-25  8a64bf8 (make signoff)      finish           +5.1       0          +2.2       0         0       flow view; 3 pins over the slew limit listed
 r16  2026-12-25  0f97caa (sign-off)          GDS, sign-off    +5.1       0          +2.2       0         0       SIGNOFF FAIL: slew 321.8 ps at FF (3 pins)
+r17  2026-12-25  885c18c (make signoff)      detailed route   not timed  not timed  not timed  0         0       fresh clone; as r14 in every stage; 2 h 14 min
+r17  2026-12-25  597bd53 (make signoff)      ECO routing      +2.6       0          -1.8       -         0       r16's rounds, then 2 drivers copied for slew; 80 min
+r17  2026-12-25  597bd53 (make signoff)      finish           +5.1       0          +2.3       0         0       flow view; 13 drivers to SLVT; 0 pins over
+r17  2026-12-25  3549eb6 (sign-off)          GDS, sign-off    +5.1       0          +2.3       0         0       SIGNOFF PASS; every check passes
 ===  ==========  ==========================  ===============  =========  =========  =========  ========  ======  ====================================
 
 Run r06 is the first to finish detailed routing and reach a GDS; its last row gives the sign-off's own figures (setup at SS, hold the worst over the corners, in func) on the extracted layout.
 The r03 and r04 clock-tree rows are trials whose repair was stopped. Their WNS and TNS are after setup repair, and the r04 hold figure is where hold repair stood when it was stopped.
+The r17 rows are one ``make signoff`` from a fresh clone with an empty ``build/``, stopped when the route stage had written its stamp and started again in the same clone at 597bd53 (``runs/r17_make.rst``); its ECO row is the stage's reporting round after the slew round (setup at SS, hold the worst over SS and FF), its finish row the flow's own view, and its last row the sign-off's figures.
 The r15 and r16 rows are ``make signoff`` in clones whose ``build/`` held run r14's stages, which were up to date through detailed routing (``runs/r16_make.rst``): r15 moved the far clock pins in the ECO stage's repair round and stopped in the finish stage on hold, r16 moves them in a round of their own; its ECO row is the stage's last extraction after the clock trims (setup at SS, hold the worst over SS and FF), its finish row the flow's own view, and its last row the sign-off's figures.
 The r14 rows are one ``make signoff`` from a fresh clone with an empty ``build/`` (``runs/r14_make.rst``); its global-route row is the stage's own last line, its ECO row the stage's extraction after routing and the clock trims (setup at SS, hold the worst over SS and FF), and its finish row the flow's own view.
 The r13 rows are a clean ``make route`` and trials of the ECO stage that routes only the nets that its repair touched (``runs/r13_make.rst``); its ECO row gives the stage's extraction of its one repair round after routing and the clock trims (setup at SS, hold the worst over SS and FF), run by hand with the stage's own sessions.
@@ -74,7 +79,7 @@ The r05 rows give slack after the repair of their step, from placement parasitic
 Records
 =======
 
-``signoff.csv`` is written by ``signoff run --record`` (run r16, sign-off at commit 0f97caa): the figures that the next run's record check compares with.
+``signoff.csv`` is written by ``signoff run --record`` (run r17, sign-off at commit 3549eb6): the figures that the next run's record check compares with.
 
 - `r01_first_synthesis.rst`: the first full-size synthesis, three times the planned cell count, and the area cuts that followed.
 - `r02_ripple_adders.rst`: placed timing 440 ps short, traced to ABC's area-oriented mapping of adders and comparators.
@@ -91,4 +96,5 @@ Records
 - `r12_make.rst`: trial t14 (the router's first pass at a worker size of 14: 26.6 GB against 47.6 GB), and ``make`` at c29c372 from r11's global-routing stamp with the route and ECO stages routed pass by pass on a machine without swap (route 28.0 GB, ECO 32.6 GB, 0 violations), then ``make signoff`` at 4b001ec: **SIGNOFF PASS** for level ``srsc`` and every project check, with the sign-off's figures beside r11's.
 - `r14_make.rst`: ``make signoff`` from a fresh clone at d47b4c1 with the output stream gated by the reset synchronizer: the two starts that stopped (the synchronizer's new name, and ABC's remapping of the block around RTL gates), the stages, the ECO stage's one round, the views committed before the sign-off, the output stream's drop after ``rst_n``, and the sign-off.
 - `r16_make.rst`: runs r15 and r16, ``make signoff`` on run r14's stages through detailed routing with the far registers of two clock leaves moved in the ECO stage: r15, which moved them in the repair round and stopped on hold at FF, run r16's first start, which stopped in the finish stage on three slew misses that no Vt swap mends, and run r16: the clock-pin slew closed (56.8 ps at TT), and SIGNOFF FAIL on those three pins at FF (321.8 ps).
+- `r17_make.rst`: ``make signoff`` from a fresh clone, stopped at the route stage's stamp and started again at 597bd53 so that the ECO stage's input list is main's: the stages repeat run r14's, the ECO stage's slew round copies the drivers of ``net44054`` and ``net44065``, the trial that led to it, and SIGNOFF PASS with every project check.
 - `r05_routed.rst`: the first full pass, from r04's placement: SRAM clocks and clock gates balanced after the tree, hold repair converging, global routing without overflow, and detailed routing stopped after its first pass with 41,696 violations, most on M2.
