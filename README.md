@@ -10,7 +10,7 @@ Run r17's final placement, drawn by its `make signoff` (`make flow-image FLOW_IM
 
 ## Status
 
-**Run r17 gives `SIGNOFF PASS srsc: 29 passed` (not applicable: frozen, antenna, levels, faults, record), and every project check passes: the block is signed off at its targets with main's flow.**
+**Run r17 gives `SIGNOFF PASS srsc: 29 passed` (not applicable: frozen, antenna, levels, faults, record), and every project check passes: the block is signed off with main's flow. The hold margin that the hand-off aims at stays open (below).**
 Run r17 (`runs/r17_make.rst`) is `SIGNOFF_CORES=8 SIGNOFF_RECORD=1 make signoff` in a fresh clone with an empty `build/`, on a machine of this kind (15 cores, 47 GB, no swap), started at commit 885c18c and started again in the same clone at commit 597bd53 when the route stage had written its stamp (commit ce61eac had added `flow/eco_slew.tcl` to the ECO stage's inputs, a list that the running make had already read); every stage up to detailed routing was then up to date by its content stamp, so the flow is commit 597bd53's.
 The views, the sign-off and the project's checks ran on the files of commit 3549eb6, which commits the Liberty models that the run built. The first start ran 2 h 13 min 48 s, to the end of detailed routing; the restart ran 2 h 34 min 55 s and exited 0 (`/usr/bin/time`, 29.3 GB largest process).
 
@@ -25,7 +25,7 @@ The views, the sign-off and the project's checks ran on the files of commit 3549
     signoff: PASS clock
     SIGNOFF PASS srsc: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The make exited 0. `runs/signoff.csv` is written from this run (`--record`), and every figure below is run r17's unless a row names another run.
+`runs/signoff.csv` is written from this run (`--record`), and every figure below is run r17's unless a row names another run.
 Run r12 (`runs/r12_make.rst`, commit 4b001ec) was the last run before it to give `SIGNOFF PASS`; its layout is not main's, since the RTL changed.
 
 The stages through detailed routing repeat run r14's (the synthesised netlist and the placed, tree and routed-and-filled databases have the same MD5 sums as run r14's; the global-route database differs in its bytes while its log differs only in run times), and the ECO stage's first two rounds repeat run r16's.
