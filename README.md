@@ -104,6 +104,7 @@ Independent checks run side by side, and each step prints its start, end and sec
 CI's own run of the landing at commit 9569aa1 passed in 661 s (11 min 1 s), within the 20-minute aim; its machine's load is not known here.
 Rehearsals of `.ci/run` on clean clones with an empty HOME on run r11's machine, about half as fast as r10's, gave `8 passed, 0 failed` in 28 min 30 s (1,710 s) at commit f219c2e beside that run's global placement and placement, and in 22 min 28 s (1,348 s) at commit 0041db7 beside a trial of the ECO stage; the aim is not met on that machine under load.
 At commit f9a6bee, at lower priority beside run r11's `signoff run` at 12 jobs, it gave `8 passed, 0 failed` in 37 min 34 s (2,254 s). At commit d1f410d, at lower priority beside the release run's `signoff run --release` at 12 jobs, it gave `8 passed, 0 failed` in 37 min 19 s (2,239 s), of which the flow step took 34 min 7 s.
+At commit a51c988, with nothing else running, it gave `8 passed, 0 failed` in 17 min 13 s (1,033 s).
 At commit 597bd53, at lower priority beside run r17's ECO stage, it gave `8 passed, 0 failed` in 15 min 40 s (940 s).
 At commit e2829c9, with nothing else running, it gave `8 passed, 0 failed` in 15 min 12 s (912 s); its clone had no folder beside it that the sign-off's lock check compares with, so that check reported not applicable there.
 At commit 2cc937a, at lower priority beside run r16's ECO stage (its router at 12 threads), it gave `8 passed, 0 failed` in 22 min 32 s (1,351 s).
